@@ -10,11 +10,11 @@ package cnoc_site_pkg;
     '{2'd2, 2'd3, 2'd0, 2'd1},
     '{2'd2, 2'd3, 2'd0, 2'd1},
     '{2'd2, 2'd3, 2'd0, 2'd1},
-    '{2'd2, 2'd3, 2'd1, 2'd0},
+    '{2'd0, 2'd3, 2'd1, 2'd2},
     '{2'd3, 2'd2, 2'd0, 2'd1},
     '{2'd3, 2'd2, 2'd0, 2'd1},
     '{2'd3, 2'd2, 2'd0, 2'd1},
-    '{2'd3, 2'd2, 2'd1, 2'd0}
+    '{2'd1, 2'd2, 2'd3, 2'd0}
   };
 
   // Local route leaves through a channel and takes a second register stage
@@ -25,11 +25,11 @@ package cnoc_site_pkg;
     '{1'b0, 1'b0, 1'b0, 1'b1},
     '{1'b0, 1'b0, 1'b0, 1'b0},
     '{1'b0, 1'b0, 1'b1, 1'b0},
-    '{1'b0, 1'b0, 1'b1, 1'b1},
+    '{1'b1, 1'b0, 1'b1, 1'b0},
     '{1'b0, 1'b0, 1'b0, 1'b0},
     '{1'b0, 1'b0, 1'b0, 1'b0},
     '{1'b0, 1'b0, 1'b1, 1'b0},
-    '{1'b0, 1'b0, 1'b1, 1'b0}
+    '{1'b1, 1'b0, 1'b0, 1'b0}
   };
 
 endpackage

@@ -1,0 +1,756 @@
+=============================
+Chartreuse-NOC specification
+=============================
+
+1. Design
+=========
+
+Chartreuse-NOC is one on-die fabric of eight router tiles wired as a 4x2 folded
+torus, in ASAP7 at 1.35 GHz. The router tile is one hardened partition placed
+eight times. The fabric top holds the tiles, the link stations, the local-port
+units, the flit counters and the APB register block. Every router has four
+torus ports and one local port to its compute cluster, each a pair of one-way
+channels carrying 128-bit flits with credit flow control on three virtual
+channels.
+
+1.1 Levels and names
+--------------------
+
+The two levels are listed in the following table. The instance counts are
+estimates until the first synthesis run is recorded.
+
+=======================  ===============  ============================  ====================
+Level                    Module           Instances                     Cell limit (locked)
+=======================  ===============  ============================  ====================
+Router tile (8 copies)   ``cnoc_tile``    about 40,000 (estimate)       80,000
+Fabric top               ``cnoc_fabric``  about 25,000 own (estimate)   50,000
+=======================  ===============  ============================  ====================
+
+The tiles are ``u_tile0`` to ``u_tile7``. Router r sits at torus position
+x = r mod 4, y = r div 4, so r = 4y + x.
+
+1.2 Sizing parameter
+--------------------
+
+``FIFO_DEPTH`` is the number of flit entries per virtual channel. It is a
+localparam of the shared package, legal from 2 to 5, and is never overridden
+at an instance. It is 4 or 5, whichever the first synthesis puts nearer 40,000
+tile instances, because section 4.3 shows that smaller depths cannot fill the
+8- and 10-cycle credit loops. If neither value comes near, the size estimate
+is corrected and the tile is neither padded nor cut. The first synthesis
+gave 25,520 cells at depth 4 and 29,483 at depth 5, before scan, buffering
+and taps, so ``FIFO_DEPTH`` is 5 (run record ``runs/cnoc_tile_01_depth.rst``).
+
+2. Channel and flit
+===================
+
+2.1 Channel fields
+------------------
+
+A channel carries at most one flit per cycle with the fields below. Ring
+channels add the congestion figure, which is sent every cycle whatever
+``valid`` is.
+
+============  =====  ==============================================================
+Field         Bits   Meaning
+============  =====  ==============================================================
+``valid``     1      a flit is present in this cycle
+``vc``        2      virtual channel, 0 or 1 (escape) or 2 (adaptive), 3 is illegal
+``head``      1      first flit of a packet
+``tail``      1      last flit of a packet, a 1-flit packet has both set
+``error``     1      set on a tail that the fabric inserted to close a cut packet
+``dest``      3      destination router r, on every flit of the packet
+``data``      128    payload
+``cong``      8      ring channels only, bits 3:0 X figure, bits 7:4 Y figure
+``credit``    3      reverse direction, bit v is one freed entry of VC v
+============  =====  ==============================================================
+
+The destination travels beside the data, so a power virus can complement
+every data bit without disturbing routing. Packets are 1 to 4 flits long and
+the logic does not depend on the length. Packets are never interleaved within
+one VC, while different VCs interleave freely on a channel.
+
+2.2 Wire counts
+---------------
+
+The floorplan budgets in section 9 use the following counts.
+
+==============================================  ===================  =====
+Connection                                      Count                Wires
+==============================================  ===================  =====
+Ring link, both directions                      2 x 145 + 2 x 3      296
+Local port between its unit and the tile        2 x 137 + 2 x 3      280
+Local port at the fabric pins, with ready       2 x 137 + 2 x 3 + 2  282
+==============================================  ===================  =====
+
+3. Routing
+==========
+
+3.1 Straps
+----------
+
+Each tile learns its position and the role of each ring port from straps,
+which the top ties off from the site package. ``node_x[1:0]`` and ``node_y``
+give the router coordinates. ``ring<k>_dir[1:0]`` gives the logical role of
+ring port k with the encoding below, and the four ring ports of one tile
+always carry four different codes.
+
+====  ======
+Code  Role
+====  ======
+0     X+
+1     X-
+2     Y+
+3     Y-
+====  ======
+
+The physical port index p is 0 to 3 for ``ring0`` to ``ring3`` and 4 for the
+local port.
+
+3.2 Route table
+---------------
+
+While the tile is in reset it builds an 8-entry table from the straps, one
+entry per destination d, and holds it afterwards. With
+dx = (d.x - node_x) mod 4 and dy = 1 when d.y differs from node_y, the entry
+holds the following:
+
+* d equal to the router itself gives the local output only.
+* The productive outputs are X+ for dx of 1 or 2, X- for dx of 3 or 2, and
+  both Y+ and Y- for dy = 1.
+* The escape output follows dimension order, X first. dx = 1 gives X+ and
+  dx = 3 gives X-. The tie at dx = 2 goes to X+ when node_x is even and to X-
+  when it is odd. With X-first routing only the source of an escape route, or
+  the router where a packet falls back, can see this tie.
+* dx = 0 with dy = 1 is a Y tie. The Y rings have two nodes, so a Y hop is the
+  last hop and either port serves it. Route computation resolves the tie by a
+  per-router toggle, which flips once in every cycle in which a Y-tie request
+  is granted.
+* dx = 0 with dy = 0 gives the local output.
+
+3.3 VC classes and dateline
+---------------------------
+
+VC 0 and VC 1 are the dateline escape channels and VC 2 is the adaptive
+channel. The X dateline lies between x = 3 and x = 0, so an X hop crosses it
+when it leaves x = 3 on X+ or x = 0 on X-.
+
+The escape class of a packet at a router is 1 if it arrived on VC 1 from a
+ring port and 0 otherwise. A packet from the local port therefore starts in
+class 0 whatever its local VC. The escape VC it requests is 1 when its class
+is 1 or when the requested X hop crosses the dateline, and 0 otherwise. Y hops
+and ejection keep the class.
+
+3.4 Route choice and escape fallback
+------------------------------------
+
+Route computation takes one cycle and reads the folded congestion registers
+and the free-VC state of that cycle. For a head that arrived on VC 2 or from
+the local port, it picks, among the productive outputs whose VC 2 is free, the
+one with the least figure ``fold[p][dimension of p]``. Ties go to X before Y,
+between the Y ports by the toggle of section 3.2, and between X+ and X- (only
+at dx = 2) to X+ when node_x is even. If such an output exists, the head
+requests that output on VC 2, and otherwise it requests its escape output on
+its escape VC. A packet that arrived on VC 0 or VC 1 stays on escape VCs and
+never requests VC 2.
+
+For ejection the head requests the local output on VC 2 when that VC is free,
+and otherwise the local output on its class VC.
+
+A route request serves one allocation only. A head that loses VC allocation,
+or whose requested VC stopped being free, requests its escape output on its
+escape VC in the next cycle, and the packet then stays on escape VCs to its
+destination. A losing escape request is repeated.
+
+3.5 Free rule and allocation
+----------------------------
+
+Each output port keeps, per VC, a held flag and a credit count. An output VC
+is free when no packet holds it and its credit count is at least 1. The
+holding packet releases it when its tail wins switch allocation. The rule
+applies to every VC.
+
+The VC allocator has one round-robin arbiter per output VC over the input VCs
+that request it. The switch allocator is separable, round-robin and input
+first. Each input port picks one of its requesting VCs, either an active VC
+with a credit on its output VC or a head that requests VC allocation in this
+cycle and whose requested output VC has a credit, and each output port then
+picks one input. Switch allocation runs in parallel with VC allocation, and a
+switch grant to a head whose VC request fails is dropped, so that output idles
+for the cycle. Non-speculative requests win over speculative ones at the
+output stage. A granted flit takes one credit of its output VC in the grant
+cycle. Every input and every output moves at most one flit per cycle.
+
+4. Router pipeline
+==================
+
+4.1 Stages
+----------
+
+Cycle n of a flit is the cycle at whose end the registers of stage n are
+written. The stages are listed in the following table.
+
+=====  ===============================================  ===================================================
+Cycle  Stage                                            Registers written at the end
+=====  ===============================================  ===================================================
+0      Input register                                   ``in_*`` flops beside the pins, credit in, cong in
+1      Buffer write and route computation               FIFO entry, route request of the VC's head
+2      VC allocation and speculative switch allocation  grant, crossbar select, credit register to upstream
+3      Switch traversal                                 FIFO read, crossbar, output register beside the pins
+=====  ===============================================  ===================================================
+
+Route computation runs for the flit at the front of an input VC when it is a
+head and the VC holds no output VC. A head written into an empty VC is routed
+in the same cycle 1 straight from the input register. The credit for a flit
+is written into the credit register in the cycle the flit is granted, because
+its entry is read in the next cycle. A credit held in the credit-in register
+in cycle c can be used by the allocation of cycle c.
+
+The path from the fold registers and the free-VC state through route
+computation into the request registers is the critical path of the tile.
+Allocation in series with switch allocation would not fit the period at SS,
+which is why switch allocation is speculative.
+
+The FIFOs are flops written through one clock gate per entry. Clock gates,
+synchronizers and any memory-like array sit behind wrapper modules, and the
+tile contains no SRAM.
+
+4.2 Latency
+-----------
+
+A flit on the input pins of a tile in cycle t leaves its output pins in cycle
+t + 4 at zero load, heads and body flits alike. A hop over a direct link is
+therefore 4 cycles from pin to pin, and a station adds 1.
+
+The zero-load per-hop figure is the end-to-end latency between two local
+ports less the source's loop-back latency, divided by the hops. For H hops it
+is 4H cycles, plus one per station, plus one if the destination's local route
+has a second stage, less one if the source's has. With the site table of
+section 9.3 the worst pair is router 7 to router 6, one stretched hop into a
+second-stage route, at 6 cycles per hop (derived). That equals the goal of at
+most 6 and leaves no margin.
+
+4.3 Credit loops and port fill
+------------------------------
+
+The credit round trip is the number of cycles from a grant to the next grant
+that can use the same credit. It is 6 on a direct link, and each register
+stage outside the tiles adds 2, one in each direction. Local loops assume a
+cluster whose turnaround equals a router's.
+
+===========================================  ================  =====================
+Port                                         Stages each way   Credit loop (cycles)
+===========================================  ================  =====================
+Ring, direct link                            0                 6
+Ring, stretched link (station)               1                 8
+Local, unit at the outline only              1                 8
+Local, unit and second stage                 2                 10
+===========================================  ================  =====================
+
+A lone VC streams at FIFO_DEPTH / loop of full rate, so 4/6 at depth 4 and 2/6
+at depth 2. A port with k usable VCs moves min(1, k x FIFO_DEPTH / loop) flits
+per cycle. The dateline leaves many X channels with two usable VCs, for example
+VC 1 is never used on the X+ channel that leaves x = 0, while local ports use
+all three. The derived port rates in flits per cycle are listed in the
+following table.
+
+=============  ==========  ======  ======  =======
+FIFO_DEPTH     Usable VCs  Loop 6  Loop 8  Loop 10
+=============  ==========  ======  ======  =======
+2              2           0.67    0.50    0.40
+2              3           1.00    0.75    0.60
+3              2           1.00    0.75    0.60
+3              3           1.00    1.00    0.90
+4              2           1.00    1.00    0.80
+4              3           1.00    1.00    1.00
+5              2           1.00    1.00    1.00
+5              3           1.00    1.00    1.00
+=============  ==========  ======  ======  =======
+
+Ring links have loops of 6 or 8 and the 10-cycle loops are local ports with
+three usable VCs, so every port fills at depth 4 and 5. Each output moving one
+flit per cycle gives 5 x 128 bit x 1.35 GHz = 864 Gb/s per router.
+
+5. Congestion side-band
+=======================
+
+Each router counts the occupied entries of the input FIFOs of its two X ports
+(all VCs) as own[X], and of its two Y ports as own[Y], and quantizes them to
+q = min(15, own >> 1). The input register holds ``ring<k>_in_cong``, and each
+ring port keeps one fold register per dimension, updated every cycle as
+fold = (fold + report + 1) >> 1. The newest report thus weighs 1/2, the one
+before 1/4, and so on. The figure sent on all four ring outputs, registered
+and every cycle, is
+send[d] = (q[d] + ((fold[0][d] + fold[1][d] + fold[2][d] + fold[3][d]) >> 2) + 1) >> 1,
+so each report carries the sender's own folded view and regional congestion
+spreads.
+
+A step on ``ring<k>_in_cong`` at the tile pins in cycle t is in the input
+register at the end of t and in the fold register at the end of t + 1. Every
+route request written from the end of cycle t + 2 on can reflect it, and one
+written at the end of t + 3 must. Across the fabric the chain is send
+register, optional station, input register, fold register and request
+register, at most 5 cycles from a neighbour's send register (derived). The
+goal ``congestion_react_cycles`` is at most 6.
+
+6. Local port
+=============
+
+A local-port unit at the outline sits between each cluster and its tile. It
+registers every pin input (flit, ready, credit) and every pin output. Routes
+that pass through a channel or over another tile add a second register stage
+between the unit and the tile (section 9.4). The unit keeps, per VC, the free
+entries of the tile's local FIFO that it has not yet advertised to the
+cluster, starting at FIFO_DEPTH after reset, because the tile never sends
+initial credits on its local port.
+
+Each side drives a ready level that is low while its port logic is in reset.
+While the partner's ready is low a side zeroes its credits toward the partner,
+ignores credit pulses and drops arriving flits. When the partner's ready rises
+each side sends one credit per free entry, one per cycle and VC, and the rest
+as entries drain. When a cluster's ready falls the unit closes every open
+packet from that cluster with an inserted tail that has ``error`` set, and
+drops the rest of every packet for that cluster, returning its credits to the
+tile, so the network keeps draining.
+
+The stale window of a port is the number of cycles in which flits and credits
+can still be in flight through its outline registers. It is 2 cycles for every
+local port, since the second stage lies behind the unit, and a cluster must
+keep its ready low for at least 4 cycles. The full rules, the closing of
+packets and the cluster's obligations are given in the Chartreuse-NOC
+interface, section 4.
+
+7. Clocks, resets and modes
+===========================
+
+7.1 Clocks and modes
+--------------------
+
+The clocks are listed in the following table.
+
+========  ============================  ==================  ==============================
+Clock     Mode ``func``                 Mode ``shift``      Relation
+========  ============================  ==================  ==============================
+``clk``   1.35 GHz (740.7 ps)           100 MHz             fabric clock, all tiles and top
+``pclk``  100 MHz                       100 MHz             asynchronous to ``clk``
+========  ============================  ==================  ==============================
+
+Mode ``func`` holds ``scan_en`` = 0 and ``test_mode`` = 0, and mode ``shift``
+holds both at 1. Clock gates take ``scan_en`` as their test enable, so every
+gated clock runs during shift.
+
+7.2 Reset structure
+-------------------
+
+``rst_n`` resets the fabric domain and ``presetn`` the APB domain. Both are
+active low and asynchronous at the fabric pins. Each passes a reset
+synchronizer with asynchronous assertion and synchronous release, whose
+output is held inactive while ``test_mode`` = 1 so that scan shift is never
+disturbed. These two-flop synchronizers hold the only asynchronous-reset
+flops of the design and are not on a scan chain. The fabric reset then passes
+one registered fan-out stage, one copy beside each tile and one per group of
+top units, so the ``rst_n`` pin of the tile is a synchronous reset. Every
+other flop uses synchronous reset, because the kit's scan flops have no reset
+pin. Data registers of flits have no reset.
+
+7.3 Reset of each domain alone
+------------------------------
+
+What each reset does when it is asserted alone is listed in the following
+table. In every case no port accepts a transfer while the logic behind it is
+in reset.
+
+=============================  ===================================================================
+Reset                          Effect
+=============================  ===================================================================
+``rst_n`` alone                Tiles, stations, local-port units, second stages, counters and the
+                               clk side of the handshake are reset. Flits in flight are lost,
+                               counters read 0 and every ``loc<r>_out_ready`` falls in the cycle
+                               the units enter reset. STATUS.fabric_active falls two to three pclk
+                               cycles later, a waiting command completes or ends with an error,
+                               and commands are refused until the fabric is out of reset. Tile credit counters
+                               toward neighbours restart at FIFO_DEPTH.
+``presetn`` alone              The APB block is reset and answers with ``apb_pready``,
+                               ``apb_pslverr`` and ``apb_prdata`` at 0. The fabric and the counters
+                               keep running. A command in progress is carried out at most once and
+                               its result is lost.
+Cluster r (ready low)          Unit r closes the cluster's open packets, drops packets for the
+                               cluster with their credits returned, and stops advertising credits.
+                               The rest of the fabric is not disturbed.
+=============================  ===================================================================
+
+The minimum low time of each reset is listed in the following table with the
+reason for it. Scan shift holds the synchronizers released, so these lengths
+apply in mode ``func``.
+
+=====================  ===========================  ==========================================================
+Reset                  Minimum low time             Reason
+=====================  ===========================  ==========================================================
+``rst_n``              32 ns (44 clk cycles)        fabric_active must stay low for 3 pclk periods to pass the
+                                                    two-flop synchronizer in the pclk domain, which is what
+                                                    aborts a pending command. 44 clk cycles also clear the
+                                                    synchronizer, the fan-out stage and the 4-stage pipeline.
+``presetn``            30 ns (3 pclk periods)       the clk side must see the request fall, through two
+                                                    synchronizer stages and one cycle, and drop its
+                                                    acknowledge, and the pclk synchronizer of the
+                                                    acknowledge must be flushed before the first new
+                                                    request. Three pclk periods are about 40 clk cycles.
+``loc<r>_in_ready``    4 clk cycles                 twice the stale window of the port, so that flits and
+                                                    credits in flight are absorbed before the rise is seen.
+=====================  ===========================  ==========================================================
+
+7.4 Scan
+--------
+
+The design has full scan in two clock domains. The flow swaps every flop for
+its scan twin after the floorplan and stitches the chains by location after
+the first global placement. No chain crosses a clock domain. The chains are
+listed in the following table, with lengths estimated from the flop counts.
+
+=====================  ===========  ========================================  =====================
+Chain (top ports)      Clock        Content                                   Length (estimate)
+=====================  ===========  ========================================  =====================
+4r + c, r 0-7, c 0-3   ``clk``      chain c of tile r, wired through the top  about 2,500
+32 to 35               ``clk``      the top's own clk-domain flops            about 1,700
+36                     ``pclk``     the APB block                             about 100
+=====================  ===========  ========================================  =====================
+
+The longest chain takes about 25 us to load at 100 MHz (estimate).
+
+8. Fabric top
+=============
+
+8.1 Units and register stages
+-----------------------------
+
+Every register stage of the top is listed in the following table. All units
+except the APB block are in the ``clk`` domain.
+
+==========================  ====================================  =========================================================
+Unit                        Where                                 Registers
+==========================  ====================================  =========================================================
+Link station                middle of each stretched link         one per direction on the flit fields, cong and credit,
+                                                                  valid and credit reset to 0, data not reset
+Local-port unit (8)         outline nearest the cluster           every pin input (flit, ready, credit) and every pin output
+Local second stage (3)      beside the tile on routes of          one per direction between the unit and the tile
+                            section 9.4 with LOCAL_CHANNEL = 1
+Counter input copy (48)     beside the counted channel            registered copy of ``valid`` and ``head``
+Flit counters               notch strip                           48 counters of 48 bits
+Counter control             notch strip                           clk side of the command handshake, snapshot register
+APB register block          notch strip, ``pclk``                 command, snapshot and response registers
+Synchronizers               beside their destination              two flops per crossing bit
+Reset                       reset synchronizer per domain         two flops each, then one fan-out register per tile
+                                                                  and per unit group
+==========================  ====================================  =========================================================
+
+The site package, generated by the site script of the floorplan, gives
+``RING_DIR``, ``LOCAL_CHANNEL`` and ``STRETCHED``. The top RTL connects port k
+of router r with role d to the port of the neighbour in direction d whose role
+is the opposite, inserts a station where ``STRETCHED`` is set, and a second
+stage where ``LOCAL_CHANNEL`` is set, so a new table needs no RTL change.
+
+8.2 Flit counters
+-----------------
+
+Counter 5r + p counts the flits leaving tile r on physical port p, at the
+tile's output pins. Counter 40 + r counts the flits entering tile r on its
+local input after the unit, closing tails included. A flit on the counted
+channel in cycle c is registered at the end of c and counted at the end of
+c + 1. In count mode 1 only heads are counted, so the counter counts packets.
+Counters wrap at 2^48.
+
+8.3 APB register block
+----------------------
+
+The APB register block is an APB3 slave in the ``pclk`` domain with five
+registers: ID, STATUS, COMMAND, SNAP_LO and SNAP_HI. A COMMAND write selects a
+counter and asks for a snapshot, a clear, both, or a change of count mode. The
+command is carried out once in one ``clk`` cycle T. A snapshot takes all 48
+bits of the counter as they were at the start of T, so a read is coherent. A
+clear restarts the counter from 0 at T, and a flit counted in T still counts,
+so snapshot and clear together lose nothing.
+
+The command crosses into the ``clk`` domain by a four-phase request and
+acknowledge, each through a two-flop synchronizer. The command fields are held
+stable while the request is high, and the snapshot while the acknowledge is
+high. The clk side raises the acknowledge after carrying out the command and
+drops it when the request falls. It is armed only after it has seen the
+request low since its own reset, so a request cut by a fabric reset is never
+carried out after it. The pclk side aborts a waiting command with an error
+when the synchronized fabric_active falls. The register map, wait states and
+errors are given in the Chartreuse-NOC interface, section 5.
+
+9. Floorplan
+============
+
+9.1 Tile size
+-------------
+
+The tile is near-square and sized for 62% starting utilization of the
+scan-inserted netlist. Its derivation is listed in the following table. The
+cell mix is an estimate until the first synthesis run is recorded.
+
+==========================================  ===========================================
+Item                                        Value
+==========================================  ===========================================
+ASAP7 site                                  0.054 x 0.27 um (0.01458 um2)
+Flops at FIFO_DEPTH 4 (estimate)            about 9,900, as SDFHx1 (0.3645 um2)
+Other cells (estimate)                      about 30,100 at 0.105 um2 average
+Cell area (estimate)                        about 6,770 um2, 0.17 um2 per instance
+Core area at 62%                            about 10,900 um2
+Core                                        387 rows, about 104.5 um square
+Die (core ring of 1.08 um, derived)         about 107 um square
+==========================================  ===========================================
+
+The tile floorplan script sizes the core from the netlist it reads, so the
+final size comes from that run. The fabric outline is recomputed from the
+tile abstract.
+
+9.2 Outline, channels, margins and strip
+----------------------------------------
+
+The outline is a 3x3 grid of tile sites with the north-east site missing. The
+management processor and fuse bank sit in that notch, which holds no cell or
+wire of the fabric. Plain channels between tiles are 12 um, which is their
+limit. An 8 um margin along the outer edges holds the local-port units and
+their pins. A unit has about 320 flops and 130 um2 of cells (estimate), which
+take about 2 um of depth along a tile edge at 62%, and its 282 pins fit on
+every second track of about 27 um of edge.
+
+The APB block and the counter bank sit in an L-shaped strip along the two
+notch edges, where the APB pins and ``pclk`` are placed nearest the processor
+and ``clk`` nearest the centre of the fabric. Their cells are about 2,000 um2
+(estimate from 2,304 counter flops, 48 incrementers, the read multiplexer and
+the APB block), which need 3,230 um2 at 62%. With legs of 117 um (one tile
+and one channel) the strip of width w offers w x (234 - w) um2, so w must be
+at least 14.7 um, and the strip is 15 um. The wires that pass through it are
+budgeted in section 9.5. With 105 um tiles the outline is 355 um square with
+the notch from (245, 245), and with the 107 um tile of section 9.1 it is
+about 361 um square (both derived).
+
+9.3 Sites, pin frame and orientations
+-------------------------------------
+
+Sites are named by column and row, (0,0) at the south-west. The torus is
+folded into an L, with column x = 3 on the two sites of row 2, as the
+following table shows.
+
+=========  =====  =====  =====  =====  =====  =====  =====  =====
+Site       (0,0)  (1,0)  (2,0)  (0,1)  (1,1)  (2,1)  (0,2)  (1,2)
+=========  =====  =====  =====  =====  =====  =====  =====  =====
+Router     0      1      2      4      5      6      7      3
+(x, y)     0,0    1,0    2,0    0,1    1,1    2,1    3,1    3,0
+=========  =====  =====  =====  =====  =====  =====  =====  =====
+
+In its own frame the tile has ``ring0`` on the west half and ``ring1`` on the
+east half of the north edge, ``ring2`` on the east edge, ``ring3`` on the west
+edge, and the local port on the south edge with the clock, reset, straps and
+scan ports beside it. Pins on the north and south edges are on M5 and those
+on the east and west edges on M4. Only mirrored copies (N, FN, FS, S) are
+allowed. The site script (``flow/fabric/sites.tcl``) chooses each copy's
+orientation and straps to maximise, in this order, the links whose pins face
+across one channel and the local ports that face the outline, and then to
+minimise the total link length. Its current choice is listed in the following
+table.
+
+======  =====  ======  ======  ======  ======  ======  ==============
+Router  Site   Orient  ring0   ring1   ring2   ring3   Local route
+======  =====  ======  ======  ======  ======  ======  ==============
+0       (0,0)  N       Y+      Y-      X+      X-      south outline
+1       (1,0)  N       Y+      Y-      X+      X-      south outline
+2       (2,0)  N       Y+      Y-      X+      X-      south outline
+3       (1,2)  FS      X+      Y-      X-      Y+      north outline
+4       (0,1)  FS      Y-      Y+      X+      X-      channel
+5       (1,1)  FS      Y-      Y+      X+      X-      channel
+6       (2,1)  FS      Y-      Y+      X+      X-      strip
+7       (0,2)  FS      X-      Y+      Y-      X+      north outline
+======  =====  ======  ======  ======  ======  ======  ==============
+
+Eleven of the 16 links face across one channel. The links between routers 7
+and 4 (both west edges) and the Y link between routers 7 and 3 on their
+``ring1`` ports (both south edges) join neighbouring sites that do not face.
+The three X links 2-3, 3-0 and 6-7 are stretched across the fabric and carry
+a station. Mirroring turns the local port only north or south, so the local
+ports of sites (0,1), (1,1) and (2,1) cannot face their outline edge.
+
+9.4 Link detours and local routes
+---------------------------------
+
+Every link that does not face, and every local port that does not face the
+outline, takes the route listed in the following table. Channels are named by
+the rows or columns they separate, and the strip has a vertical leg beside
+site (1,2) and a horizontal leg above site (2,1).
+
+=====================  =============================================================  =====================
+Route                  Segments in order                                              Stages
+=====================  =============================================================  =====================
+Link 2-3 (stretched)   east margin beside (2,0), channel rows 0-1 over column 2,      station in channel
+                       channel columns 1-2 in row 1, strip vertical leg               columns 1-2
+Link 3-0 (stretched)   channel rows 1-2 over column 1, channel columns 0-1 in         station in channel
+                       row 1, channel rows 0-1 over column 0, west margin beside      columns 0-1
+                       (0,0)
+Link 6-7 (stretched)   east margin beside (2,1), strip horizontal leg, channel        station at the strip
+                       rows 1-2 over columns 1 and 0                                  corner
+Link 7-4               west margin beside (0,2) and (0,1)                             none
+Link 7-3 (Y, ring1)    channel rows 1-2 over columns 0 and 1                          none
+Local 4                channel rows 1-2 over column 0, unit in the west margin        second stage
+Local 5                across channel rows 1-2, M7 over site (1,2), unit in the       second stage
+                       north margin
+Local 6                strip horizontal leg, unit in the east margin                  second stage
+=====================  =============================================================  =====================
+
+A local route that passes through a channel or the strip, or over another
+tile, takes a second register stage beside the tile. The local ports of
+routers 3 and 7 face the north margin directly and have none.
+
+9.5 Track budgets
+-----------------
+
+Horizontal runs use the M4 and M6 tracks of a segment, vertical runs the M5
+and M7 tracks. The pitches of the kit's technology LEF are 0.048 um on M4 and
+M5 and 0.064 um on M6 and M7, which gives 36.5 tracks per um of width on each
+pair. M2 and M3 are kept for cell access and pin stubs. A segment is within
+budget when its wires take at most 70% of those tracks, leaving the rest for
+power straps, vias and pin access. The wire count is taken at the worst cut
+across the segment. The budget of every shared segment is listed in the
+following table for the site table of section 9.3 (derived).
+
+=========================================  =====  ======  =====================  =====  ======
+Segment                                    Width  Tracks  Wires at worst cut     Wires  Use
+=========================================  =====  ======  =====================  =====  ======
+Channel rows 1-2 over column 0             12     437     link 6-7, link 7-3     592    135%
+Channel rows 1-2 over column 1             12     437     links 6-7, 7-3, half   740    169%
+                                                          of link 3-0
+Strip horizontal leg                       15     546     link 6-7, local 6      576    105%
+Strip vertical leg                         15     546     link 2-3               296    54%
+Channel columns 1-2 in row 1               12     437     link 2-3               296    68%
+Channel columns 0-1 in row 1               12     437     link 3-0               296    68%
+Channel rows 0-1 over column 0             12     437     link 3-0               296    68%
+Channel rows 0-1 over column 2             12     437     link 2-3               296    68%
+West margin beside (0,1) and (0,2)         8      291     link 7-4               296    102%
+West margin beside (0,0)                   8      291     link 3-0               296    102%
+East margin beside (2,0)                   8      291     link 2-3               296    102%
+East margin beside (2,1)                   8      291     link 6-7               296    102%
+M7 over site (1,2)                         105    1,640   local 5 (M7 only)      280    17%
+=========================================  =====  ======  =====================  =====  ======
+
+Local 4 takes up to 140 further tracks near the middle of the channel
+between rows 1 and 2 over column 0, where link 7-3 has not yet joined.
+
+One link needs 296 / (0.7 x 36.5) = 11.6 um of width, so a margin that
+carries a link must be widened to 12 um, and the strip's horizontal leg needs
+23 um for its two routes. The channel between rows 1 and 2 carries two to
+three links' worth of wires in a plain channel that cannot be wider than
+12 um. With the current site table that channel is over budget, and the top
+cannot be routed within the budget until the site script weighs channel load
+or the strap choice changes. This item is open.
+
+10. Power
+=========
+
+10.1 Grids
+----------
+
+The tile grid has M1 and M2 rails under every row and M5 and M6 straps at a
+5.4 um pitch. The tile's supply pins are its M6 straps. VDD straps are centred
+on the tile's centre lines and VSS straps lie half a pitch between them, so a
+mirrored copy keeps the same strap positions. The top adds M1 and M2 rails in
+its own rows, M7 straps, and M8 and M9 meshes aligned to the bumps. The M7
+straps repeat with the tile pitch and are placed symmetric about each tile
+column's centre line, so they cross the M6 pins of every copy at the same
+points whatever its mirroring. M8 and M9 carry power only.
+
+Supply bumps are VDD and VSS alternating at a 50 um pitch over the whole
+outline, about 45 bumps on a 355 um outline less the notch (derived). Each
+bump is a feed point on its M9 footprint. The tile's own IR analysis is fed
+only where the top's M7 straps cross its M6 pins, so the drop along M6
+between those points is counted in the tile.
+
+10.2 IR budget
+--------------
+
+Static drop is linear in current, so the limit of 3% (21 mV) per rail at
+1.25 times virus power is 2.4% at virus power. It is shared per rail, VDD and VSS,
+as listed in the following table. Percentages are of the 0.7 V supply on
+which the limit of 21 mV is based.
+
+===================  =========  =========
+Level                Drop (%)   Drop (mV)
+===================  =========  =========
+Tile, from M6 pins   0.7        4.9
+Top, from bumps      1.7        11.9
+Sum at virus power   2.4        16.8
+At 1.25 x virus      3.0        21.0
+===================  =========  =========
+
+The tile's power comes from the router bench's workload run, which replays
+the fabric virus as one tile sees it, and a project script gives each tile
+copy's drop from its own activity in the fabric virus run. Straps added over
+the crossbar and FIFOs compete for the M5 and M6 tracks the crossbar needs,
+so hot-spot fixes are judged against routing congestion and clock-buffer
+clustering.
+
+11. Timing budgets
+==================
+
+11.1 Period
+-----------
+
+The timing budget of a register-to-register path in mode ``func`` is listed in
+the following table. The flop figures are read from the kit's SS Liberty at
+mid-range slew and load, and are estimates for a placed design.
+
+================================================  ====================================
+Item                                              Value
+================================================  ====================================
+Period at SS, 0.63 V, 100 C                       740.7 ps
+Setup uncertainty                                 22 ps
+Hold uncertainty (SS and FF)                      10 ps
+On-chip variation                                 5% early and late, cells and nets
+Period less setup uncertainty                     718.7 ps
+Nominal path delay under the late derate          684.5 ps
+SDFHx1 clock to Q, SS (estimate)                  80 to 95 ps
+SDFHx1 setup, SS (estimate)                       35 to 45 ps
+Left for logic and wire (estimate)                about 550 ps
+================================================  ====================================
+
+11.2 Port budgets
+-----------------
+
+Every ring and local port of the tile is registered at its pins on both
+sides, and the top adds only wire and, on stretched links, a station. The rule
+is therefore that each tile keeps 35% of the period less setup uncertainty for
+its own pin-to-register or register-to-pin segment, and the outside gets 65%.
+Every ring and local input and output of the tile, and its ``rst_n`` (driven
+from the fan-out register beside it) and straps, has a maximum delay of
+0.65 x 718.7 = 467 ps and a minimum of 0, against the mean clock arrival at
+the tile's registers. That leaves 252 ps inside the tile and
+718.7 - 2 x 252 = 215 ps for the top's wire between two tiles, or between a
+tile and a station. The longest such segment is half of link 6-7, about
+190 um with the site table of section 9.3 (derived).
+
+At the fabric pins the local ports have 300 ps input and output delay against
+the mean clock arrival at the local-port registers, and the APB ports 4.5 ns
+of the 10 ns ``pclk`` period. Registers on port paths must have clock
+arrivals within 30 ps of the mean.
+
+11.3 Crossings and exceptions
+-----------------------------
+
+Every bit that crosses between ``clk`` and ``pclk`` passes a two-flop
+synchronizer. Multi-bit command and snapshot fields are held stable and
+qualified by the synchronized handshake, so they are sampled at least two
+destination cycles after they settle. Paths between the two clocks are
+bounded by a maximum delay of one ``clk`` period (740.7 ps), ignoring clock
+latency, and have no hold check. The asynchronous reset inputs are bounded the
+same way into their synchronizers. No clock groups or blanket false paths are
+used, and every exception in the constraints carries its reason.
+
+12. Protocol models
+===================
+
+The link protocol (credits, VC allocation and its races, escape fallback,
+injection on every VC, deadlock freedom and one-sided resets) is modelled in
+Murphi in a message model and a pipeline model of one router. No model run
+is recorded in this version of the specification, so no finding of the
+models is included yet.
