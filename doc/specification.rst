@@ -278,12 +278,15 @@ Each router counts the occupied entries of the input FIFOs of its two X ports
 (all VCs) as own[X], and of its two Y ports as own[Y], and quantizes them to
 q = min(15, own >> 1). The input register holds ``ring<k>_in_cong``, and each
 ring port keeps one fold register per dimension, updated every cycle as
-fold = (fold + report + 1) >> 1. The newest report thus weighs 1/2, the one
-before 1/4, and so on. The figure sent on all four ring outputs, registered
-and every cycle, is
+fold = (fold + report + r) >> 1, where r is 1 when the report exceeds the
+fold and 0 otherwise. The newest report thus weighs 1/2, the one before 1/4,
+and so on, and the half is rounded toward the report so that the fold reaches
+both 0 and 15. The figure sent on all four ring outputs, registered and every
+cycle, is
 send[d] = (q[d] + ((fold[0][d] + fold[1][d] + fold[2][d] + fold[3][d]) >> 2) + 1) >> 1,
 so each report carries the sender's own folded view and regional congestion
-spreads.
+spreads. With a constant +1 in the fold an idle fabric would settle at a
+figure of 1 everywhere instead of 0.
 
 A step on ``ring<k>_in_cong`` at the tile pins in cycle t is in the input
 register at the end of t and in the fold register at the end of t + 1. Every

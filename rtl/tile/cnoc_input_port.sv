@@ -47,6 +47,23 @@ module cnoc_input_port
   output logic [COUNT_WIDTH+1:0]                       occupancy
 );
 
+  // Checks start after the first reset, so a random power-up state is not
+  // reported as a fault
+  bit checks_on;
+  logic checking;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assign checking = checks_on & (reset === 1'b0);
+
   logic                                                in_valid;
   logic [1:0]                                          in_vc;
   logic [ENTRY_WIDTH-1:0]                              in_entry;
@@ -210,10 +227,10 @@ module cnoc_input_port
     end
 
     // Invariants
-    assert property (@(posedge clk) disable iff (reset) !(idle && has_flit[u] && !front_head));
-    assert property (@(posedge clk) disable iff (reset) !(active[u] && request_valid[u]));
-    assert property (@(posedge clk) disable iff (reset) !(va_grant[u] && !request_valid[u]));
-    assert property (@(posedge clk) disable iff (reset) !(sa_grant[u] && !(active[u] || va_grant[u])));
+    assert property (@(posedge clk) checking |-> (!(idle && has_flit[u] && !front_head)));
+    assert property (@(posedge clk) checking |-> (!(active[u] && request_valid[u])));
+    assert property (@(posedge clk) checking |-> (!(va_grant[u] && !request_valid[u])));
+    assert property (@(posedge clk) checking |-> (!(sa_grant[u] && !(active[u] || va_grant[u]))));
   end
 
   // ---------------------------------------------------------------------------
@@ -245,7 +262,7 @@ module cnoc_input_port
   assign occupancy = (COUNT_WIDTH+2)'(count[0]) + (COUNT_WIDTH+2)'(count[1]) + (COUNT_WIDTH+2)'(count[2]);
 
   // Link rules
-  assert property (@(posedge clk) disable iff (reset) !(in_valid && in_vc == 2'd3));
-  assert property (@(posedge clk) disable iff (reset) $onehot0(sa_grant));
+  assert property (@(posedge clk) checking |-> (!(in_valid && in_vc == 2'd3)));
+  assert property (@(posedge clk) checking |-> ($onehot0(sa_grant)));
 
 endmodule

@@ -33,6 +33,23 @@ module cnoc_output_port
   input  logic [NUM_VCS-1:0]         link_credit
 );
 
+  // Checks start after the first reset, so a random power-up state is not
+  // reported as a fault
+  bit checks_on;
+  logic checking;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assign checking = checks_on & (reset === 1'b0);
+
   // The cluster advertises its own buffer, so the local counters start empty
   localparam logic [CREDIT_WIDTH-1:0] CREDIT_RESET = IS_LOCAL ? '0 : CREDIT_WIDTH'(FIFO_DEPTH);
   localparam logic [CREDIT_WIDTH-1:0] CREDIT_MAX   = IS_LOCAL ? CREDIT_WIDTH'(CREDIT_LIMIT) : CREDIT_WIDTH'(FIFO_DEPTH);
@@ -96,10 +113,10 @@ module cnoc_output_port
     assign free[v] = ~held[v] & credit_ok[v];
 
     // Invariants
-    assert property (@(posedge clk) disable iff (reset) !(consume[v] && !credit_ok[v]));
-    assert property (@(posedge clk) disable iff (reset) !(credit_in[v] && !consume[v] && credits[v] == CREDIT_MAX));
-    assert property (@(posedge clk) disable iff (reset) !(taken[v] && held[v]));
-    assert property (@(posedge clk) disable iff (reset) credit_ok[v] == (credits[v] != '0));
+    assert property (@(posedge clk) checking |-> (!(consume[v] && !credit_ok[v])));
+    assert property (@(posedge clk) checking |-> (!(credit_in[v] && !consume[v] && credits[v] == CREDIT_MAX)));
+    assert property (@(posedge clk) checking |-> (!(taken[v] && held[v])));
+    assert property (@(posedge clk) checking |-> (credit_ok[v] == (credits[v] != '0)));
   end
 
   // Output register

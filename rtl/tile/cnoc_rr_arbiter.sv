@@ -13,6 +13,23 @@ module cnoc_rr_arbiter #(
   output logic [WIDTH-1:0] grant
 );
 
+  // Checks start after the first reset, so a random power-up state is not
+  // reported as a fault
+  bit checks_on;
+  logic checking;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assign checking = checks_on & (reset === 1'b0);
+
   // Positions after the last grant
   logic [WIDTH-1:0] above_last;
 
@@ -75,7 +92,7 @@ module cnoc_rr_arbiter #(
   end
 
   // Invariants
-  assert property (@(posedge clk) disable iff (reset) $onehot0(grant));
-  assert property (@(posedge clk) disable iff (reset) (grant & ~request) == '0);
+  assert property (@(posedge clk) checking |-> ($onehot0(grant)));
+  assert property (@(posedge clk) checking |-> ((grant & ~request) == '0));
 
 endmodule

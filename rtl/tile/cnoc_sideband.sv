@@ -33,14 +33,17 @@ module cnoc_sideband
     end
   end
 
-  // Fold with weight one half on the newest report
+  // Fold with weight one half on the newest report. The half is rounded
+  // toward the report, so the fold reaches both 0 and 15.
   for (genvar k = 0; k < RING_PORTS; k++) begin : g_port
     for (genvar d = 0; d < 2; d++) begin : g_dimension
       logic [FIGURE_WIDTH:0] next_sum;
+      logic                  rising;
 
+      assign rising   = report[k][d*FIGURE_WIDTH +: FIGURE_WIDTH] > fold[k][d*FIGURE_WIDTH +: FIGURE_WIDTH];
       assign next_sum = (FIGURE_WIDTH+1)'(fold[k][d*FIGURE_WIDTH +: FIGURE_WIDTH])
                       + (FIGURE_WIDTH+1)'(report[k][d*FIGURE_WIDTH +: FIGURE_WIDTH])
-                      + (FIGURE_WIDTH+1)'(1);
+                      + (FIGURE_WIDTH+1)'(rising);
 
       always_ff @(posedge clk) begin
         if (reset) begin

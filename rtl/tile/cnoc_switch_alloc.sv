@@ -26,6 +26,23 @@ module cnoc_switch_alloc
   output logic [NUM_PORTS-1:0][1:0]                    send_vc
 );
 
+  // Checks start after the first reset, so a random power-up state is not
+  // reported as a fault
+  bit checks_on;
+  logic checking;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assign checking = checks_on & (reset === 1'b0);
+
   logic [INPUT_VCS-1:0]                    held_request;
   logic [INPUT_VCS-1:0]                    speculative_request;
   logic [INPUT_VCS-1:0][NUM_PORTS-1:0]     target_port;
@@ -194,8 +211,8 @@ module cnoc_switch_alloc
 
   // Invariants
   for (genvar o = 0; o < NUM_PORTS; o++) begin : g_check
-    assert property (@(posedge clk) disable iff (reset) $onehot0(output_final[o]));
-    assert property (@(posedge clk) disable iff (reset) !(output_sent[o] && !$onehot(output_vc[o])));
+    assert property (@(posedge clk) checking |-> ($onehot0(output_final[o])));
+    assert property (@(posedge clk) checking |-> (!(output_sent[o] && !$onehot(output_vc[o]))));
   end
 
 endmodule

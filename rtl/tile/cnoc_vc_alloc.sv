@@ -15,6 +15,23 @@ module cnoc_vc_alloc
   output logic [NUM_PORTS-1:0][NUM_VCS-1:0]            output_taken
 );
 
+  // Checks start after the first reset, so a random power-up state is not
+  // reported as a fault
+  bit checks_on;
+  logic checking;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assign checking = checks_on & (reset === 1'b0);
+
   // Requests that routing can form. A ring input never turns back onto its own
   // port, escape VCs 0 and 1 of a ring input never ask for VC 2, VC 1 asks only
   // for VC 1, and ejection keeps VC 0 or takes VC 2. Leaving the rest out keeps
@@ -111,8 +128,7 @@ module cnoc_vc_alloc
     for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
       for (genvar v = 0; v < NUM_VCS; v++) begin : g_vc
         if (!may_request(s, p, v)) begin : g_excluded
-          assert property (@(posedge clk) disable iff (reset)
-                           !(request_valid[s] && request_port[s][p] && request_vc[s][v]));
+          assert property (@(posedge clk) checking |-> (!(request_valid[s] && request_port[s][p] && request_vc[s][v])));
         end
       end
     end

@@ -20,6 +20,23 @@ module cnoc_vc_fifo
   output logic [FIFO_DEPTH-1:0][ENTRY_WIDTH-1:0] entries
 );
 
+  // Checks start after the first reset, so a random power-up state is not
+  // reported as a fault
+  bit checks_on;
+  logic checking;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assign checking = checks_on & (reset === 1'b0);
+
   logic [FIFO_DEPTH-1:0] write_select;
   logic [FIFO_DEPTH-1:0] entry_clk;
 
@@ -85,7 +102,7 @@ module cnoc_vc_fifo
   end
 
   // Invariants
-  assert property (@(posedge clk) disable iff (reset) !(write && count == COUNT_WIDTH'(FIFO_DEPTH)));
-  assert property (@(posedge clk) disable iff (reset) !(allocate && !has_flit));
+  assert property (@(posedge clk) checking |-> (!(write && count == COUNT_WIDTH'(FIFO_DEPTH))));
+  assert property (@(posedge clk) checking |-> (!(allocate && !has_flit)));
 
 endmodule

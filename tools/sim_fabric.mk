@@ -1,0 +1,103 @@
+# ============================================================================
+# sim_fabric.mk : fabric testbench in Verilator and Poppy
+# ============================================================================
+
+SIMF_DIR        := $(BUILD)/sim_fabric
+SIMF_TOP        := cnoc_fabric_tb
+SIMF_PERIOD     := 0.7407
+SIMF_JOBS       := 4
+
+# Packages first, then design and bench
+SIMF_RTL        := rtl/cnoc_pkg.sv rtl/fabric/cnoc_site_pkg.sv \
+                   $(sort $(wildcard rtl/common/*.sv)) \
+                   $(sort $(wildcard rtl/tile/*.sv)) \
+                   $(filter-out rtl/fabric/cnoc_site_pkg.sv,$(sort $(wildcard rtl/fabric/*.sv)))
+SIMF_BENCH      := model/cnoc_ref_pkg.sv tb/fabric/cnoc_fabric_tb_pkg.sv \
+                   tb/fabric/cnoc_cluster_model.sv tb/fabric/cnoc_apb_driver.sv \
+                   tb/fabric/cnoc_fabric_tb.sv
+SIMF_MODELS     := tb/models/cnoc_cell_models.sv
+SIMF_SOURCES    := $(SIMF_RTL) $(SIMF_MODELS) $(SIMF_BENCH)
+
+SIMF_RUNS       := test=workload test=zero_load test=r2 test=apb test=resets \
+                   test=cluster_reset test=congestion test=random,seed=1 test=random,seed=2
+
+# Poppy starts the design from random flop contents in this run
+SIMF_POPPY_RANDOM := test=resets
+
+# ----------------------------------------------------------------------------
+# Content stamp
+# ----------------------------------------------------------------------------
+# The stamp file is rewritten only when the sources' hash changes, so builds
+# follow content and not file dates.
+
+SIMF_STAMP      := $(SIMF_DIR)/sources.stamp
+SIMF_HASH       := $(shell cat $(SIMF_SOURCES) tools/sim_fabric.mk 2>/dev/null | sha256sum | cut -c1-64)
+
+$(SIMF_STAMP): FORCE_SIMF
+	@mkdir -p $(SIMF_DIR)
+	@if [ "$$(cat $@ 2>/dev/null)" != "$(SIMF_HASH)" ]; then echo "$(SIMF_HASH)" > $@; fi
+
+.PHONY: FORCE_SIMF
+FORCE_SIMF:
+
+# ----------------------------------------------------------------------------
+# Verilator
+# ----------------------------------------------------------------------------
+
+SIMF_VERILATOR  := verilator
+SIMF_VFLAGS     := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                   -O2 -j $(SIMF_JOBS) --top-module $(SIMF_TOP)
+SIMF_BIN        := $(SIMF_DIR)/verilator/V$(SIMF_TOP)
+
+$(SIMF_BIN): $(SIMF_STAMP)
+	@rm -rf $(SIMF_DIR)/verilator
+	$(SIMF_VERILATOR) $(SIMF_VFLAGS) -Mdir $(SIMF_DIR)/verilator $(SIMF_SOURCES) \
+	  > $(SIMF_DIR)/verilator_build.log 2>&1 || { tail -30 $(SIMF_DIR)/verilator_build.log; exit 1; }
+
+.PHONY: sim-fabric
+sim-fabric: $(SIMF_BIN)
+	@cd $(SIMF_DIR) && rm -f runs.txt
+	@status=0; start=$$(date +%s.%N); \
+	for run in $(SIMF_RUNS); do \
+	  args=$$(echo "+$$run" | sed 's/,/ +/g'); \
+	  log=$(SIMF_DIR)/$$(echo $$run | tr '=,' '_-').log; \
+	  t0=$$(date +%s.%N); \
+	  timeout 300 $(SIMF_BIN) $$args +period_ns=$(SIMF_PERIOD) > $$log 2>&1; rc=$$?; \
+	  t1=$$(date +%s.%N); \
+	  last=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  if [ $$rc -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q '^BENCH FAIL' $$log; then \
+	    verdict=FAIL; status=1; else verdict=PASS; fi; \
+	  printf '%-24s %-5s %6.1f s  %s\n' "$$run" "$$verdict" "$$(echo "$$t1 - $$t0" | bc)" \
+	    "$$(grep '^FIGURE' $$log | grep -v 'FIGURE cycles' | tr '\n' ' ' | cut -c1-200)" \
+	    | tee -a $(SIMF_DIR)/runs.txt; \
+	done; \
+	end=$$(date +%s.%N); \
+	printf 'total %0.1f s\n' "$$(echo "$$end - $$start" | bc)" | tee -a $(SIMF_DIR)/runs.txt; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Poppy
+# ----------------------------------------------------------------------------
+
+SIMF_POPPY      := poppy
+SIMF_PFLAGS     := --timescale 1ns/1ps --top $(SIMF_TOP) --threads 1 --build-threads $(SIMF_JOBS)
+
+.PHONY: sim-fabric-poppy
+sim-fabric-poppy: $(SIMF_STAMP)
+	@mkdir -p $(SIMF_DIR)/poppy
+	@printf '%s\n' $(SIMF_SOURCES) > $(SIMF_DIR)/poppy/files.f
+	@status=0; \
+	for run in $(SIMF_RUNS); do \
+	  args=$$(echo "+$$run" | sed 's/,/ +/g'); \
+	  log=$(SIMF_DIR)/poppy/$$(echo $$run | tr '=,' '_-').log; \
+	  extra=""; \
+	  if [ "$$run" = "$(SIMF_POPPY_RANDOM)" ]; then \
+	    extra="--two-state=random:7 --two-state-module cnoc_fabric"; fi; \
+	  timeout 1200 $(SIMF_POPPY) sim $(SIMF_PFLAGS) $$extra -f $(SIMF_DIR)/poppy/files.f \
+	    $$args +period_ns=$(SIMF_PERIOD) > $$log 2>&1; rc=$$?; \
+	  last=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  if [ $$rc -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q '^BENCH FAIL' $$log; then \
+	    verdict=FAIL; status=1; else verdict=PASS; fi; \
+	  printf '%-24s %-5s\n' "$$run" "$$verdict"; \
+	done; \
+	exit $$status
