@@ -42,8 +42,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=peak",
+      "+test=sideband",
+      "+test=directed",
+      "+test=race",
+      "+test=reset",
+      "+test=random +seed=1 +loop=6",
+      "+test=random +seed=2 +loop=8",
+      "+test=random +seed=3 +loop=10",
+      "+test=random +seed=4 +loop=0"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/cnoc_ref_pkg.sv",

@@ -125,7 +125,7 @@ holds the following:
 * dx = 0 with dy = 1 is a Y tie. The Y rings have two nodes, so a Y hop is the
   last hop and either port serves it. Route computation resolves the tie by a
   per-router toggle, which flips once in every cycle in which a Y-tie request
-  is granted.
+  is granted. The toggle is 0 after reset, so the first Y tie goes to Y+.
 * dx = 0 with dy = 0 gives the local output.
 
 3.3 VC classes and dateline
@@ -154,8 +154,10 @@ requests that output on VC 2, and otherwise it requests its escape output on
 its escape VC. A packet that arrived on VC 0 or VC 1 stays on escape VCs and
 never requests VC 2.
 
-For ejection the head requests the local output on VC 2 when that VC is free,
-and otherwise the local output on its class VC.
+For ejection, a head that arrived on VC 2 or from the local port requests the
+local output on VC 2 when that VC is free, and otherwise the local output on
+its class VC. A head that arrived on an escape VC ejects on its class VC and
+never on VC 2.
 
 A route request serves one allocation only. A head that loses VC allocation,
 or whose requested VC stopped being free, requests its escape output on its
