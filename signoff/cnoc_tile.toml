@@ -22,8 +22,24 @@ sdc  = ["constraints/cnoc_tile_shift.sdc"]
 
 # Port budgets of the tile, derived in the specification
 [[timing.port]]
+name      = "ring*_dir*"
+modes     = ["func"]
+input_ns  = [0.0, 0.150]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "node_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.150]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
 name      = "*"
 modes     = ["func"]
+input_ns  = [0.0, 0.467]
+output_ns = [0.0, 0.467]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
 

@@ -1,0 +1,164 @@
+# ============================================================================
+# tile.mk : router tile synthesis and layout stages
+# ============================================================================
+
+TILE_TOP       := cnoc_tile
+TILE_DIR       := $(BUILD)/cnoc_tile
+TILE_LOGS      := $(TILE_DIR)/logs
+TILE_REPORTS   := $(TILE_DIR)/reports
+TILE_RTL       := rtl/cnoc_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
+TILE_SDC       := constraints/cnoc_tile_func.sdc
+TILE_THREADS   := $(if $(filter 1 2 3 4 5 6 7 8,$(THREADS)),$(THREADS),8)
+TILE_PICTURE   := doc/images/cnoc_tile_placed.png
+
+TILE_KIT       := flow/common/kit.tcl flow/common/kit_views.tcl
+TILE_ENV       := DESIGN_NAME=$(TILE_TOP) RESULTS_DIR=$(TILE_DIR) REPORTS_DIR=$(TILE_REPORTS) \
+                  SDC_FILE=$(TILE_SDC) NUM_CORES=$(TILE_THREADS)
+
+.PHONY: tile-synth tile-floorplan tile-place tile-abstract tile-picture
+.PHONY: tile-vt-share tile-check-floorplan tile-check-cases tile-stamp-check
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage is redone only when the sha256 of its inputs changes. The stamp
+# recipe runs every time but rewrites the stamp only on a change.
+# $(1): stamp file, $(2): input files, $(3): settings text
+define TILE_STAMP
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
+endef
+
+# $(1): log name, $(2): command
+define TILE_RUN
+	@mkdir -p $(TILE_LOGS) $(TILE_REPORTS); start=$$(date +%s); \
+	if ! $(2) > $(TILE_LOGS)/$(1).log 2>&1; then \
+	    tail -n 25 $(TILE_LOGS)/$(1).log; echo "$(1): failed, see $(TILE_LOGS)/$(1).log"; exit 1; \
+	fi; \
+	echo "$(1): done in $$(( $$(date +%s) - start )) s" | tee -a $(TILE_LOGS)/$(1).log
+endef
+
+tile-stamp-check:
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+TILE_SYNTH_INPUTS := $(TILE_RTL) $(TILE_SDC) $(TOOLS_SYNTH_SCRIPT) $(TILE_KIT)
+
+$(TILE_DIR)/1_synth.stamp: tile-stamp-check
+	$(call TILE_STAMP,$@,$(TILE_SYNTH_INPUTS),$(TILE_TOP) $(TILE_RTL))
+
+$(TILE_DIR)/1_synth.v: $(TILE_DIR)/1_synth.stamp
+	@rm -f $@
+	@printf '%s\n' $(TILE_RTL) > $(TILE_DIR)/1_synth.f
+	$(call TILE_RUN,1_synth,$(TOOLS_SYNTH_RUN) $(TILE_TOP) $(TILE_DIR)/1_synth.f $(TILE_SDC) $(TILE_DIR))
+
+tile-synth: $(TILE_DIR)/1_synth.v
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+TILE_FLOORPLAN_INPUTS := $(TILE_DIR)/1_synth.v $(TILE_SDC) $(TILE_KIT) flow/tile/settings.tcl \
+                         flow/tile/floorplan.tcl flow/tile/pins.tcl flow/tile/guide.tcl flow/tile/pdn.tcl \
+                         flow/common/scan_swap.tcl
+
+$(TILE_DIR)/2_floorplan.stamp: $(TILE_DIR)/1_synth.v tile-stamp-check
+	$(call TILE_STAMP,$@,$(TILE_FLOORPLAN_INPUTS),)
+
+$(TILE_DIR)/2_floorplan.def: $(TILE_DIR)/2_floorplan.stamp
+	@rm -f $@ $(TILE_DIR)/2_floorplan.odb
+	$(call TILE_RUN,2_floorplan,$(TILE_ENV) $(TOOLS_PNR_RUN) flow/tile/floorplan.tcl)
+
+tile-floorplan: $(TILE_DIR)/2_floorplan.def
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+TILE_PLACE_INPUTS := $(TILE_DIR)/2_floorplan.def $(TILE_SDC) $(TILE_KIT) flow/tile/settings.tcl \
+                     flow/tile/place.tcl flow/common/scan_stitch.tcl
+
+$(TILE_DIR)/3_place.stamp: $(TILE_DIR)/2_floorplan.def tile-stamp-check
+	$(call TILE_STAMP,$@,$(TILE_PLACE_INPUTS),)
+
+$(TILE_DIR)/3_place.def: $(TILE_DIR)/3_place.stamp
+	@rm -f $@ $(TILE_DIR)/3_place.odb
+	$(call TILE_RUN,3_place,$(TILE_ENV) $(TOOLS_PNR_RUN) flow/tile/place.tcl)
+	@cat $(TILE_REPORTS)/3_place_summary.rpt
+
+tile-place: $(TILE_DIR)/3_place.def
+
+# ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+
+# Timing views come from constraints without the driving cells, which would
+# otherwise be counted into every arc of the view. Each corner is written in
+# a session of its own.
+TILE_ABSTRACT     := $(TILE_DIR)/abstract
+TILE_ABSTRACT_SDC := $(TILE_ABSTRACT)/$(TILE_TOP)_views.sdc
+TILE_ABSTRACT_INPUTS := $(TILE_DIR)/3_place.def $(TILE_SDC) $(TILE_KIT) flow/tile/abstract.tcl
+
+$(TILE_ABSTRACT)/abstract.stamp: $(TILE_DIR)/3_place.def tile-stamp-check
+	$(call TILE_STAMP,$@,$(TILE_ABSTRACT_INPUTS),SS TT FF)
+
+# $(1): corner
+TILE_ABSTRACT_RUN = $(TILE_ENV) SDC_FILE=$(TILE_ABSTRACT_SDC) ABSTRACT_DIR=$(TILE_ABSTRACT) CORNER=$(1) \
+                    $(TOOLS_PNR_RUN) flow/tile/abstract.tcl
+
+# The marker is written last, so that a failed corner leaves the stage undone
+$(TILE_ABSTRACT)/views.done: $(TILE_ABSTRACT)/abstract.stamp
+	@rm -f $@ $(TILE_ABSTRACT)/*.lef $(TILE_ABSTRACT)/*.lib
+	@grep -v '^ *set_driving_cell' $(TILE_SDC) > $(TILE_ABSTRACT_SDC)
+	$(call TILE_RUN,4_abstract_SS,$(call TILE_ABSTRACT_RUN,SS))
+	$(call TILE_RUN,4_abstract_TT,$(call TILE_ABSTRACT_RUN,TT))
+	$(call TILE_RUN,4_abstract_FF,$(call TILE_ABSTRACT_RUN,FF))
+	@touch $@
+
+tile-abstract: $(TILE_ABSTRACT)/views.done
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+# Generated from the placed tile by flow/common/picture.tcl (make
+# tile-picture) and cut to 16 colours to keep the file small
+tile-picture: $(TILE_DIR)/3_place.def
+	@mkdir -p $(dir $(TILE_PICTURE))
+	$(call TILE_RUN,picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TILE_DIR)/3_place.def \
+	    PICTURE_FILE=$(TILE_DIR)/3_place.png openroad -no_splash -exit flow/common/picture.tcl)
+	convert $(TILE_DIR)/3_place.png -colors 16 PNG8:$(TILE_PICTURE)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+tile-vt-share: $(TILE_DIR)/3_place.def
+	tclsh scripts/vt_share.tcl $(TILE_DIR)/1_synth.v
+	tclsh scripts/vt_share.tcl $(TILE_DIR)/3_place.def
+
+# $(1): placed DEF, $(2): floorplan DEF, $(3): settings
+TILE_CHECK_FLOORPLAN = CHECK_PLACED=$(1) CHECK_FLOORPLAN=$(2) CHECK_SETTINGS=$(3) \
+                       CHECK_LIMITS=signoff/cnoc_tile.limits.toml openroad -no_splash -exit scripts/check_floorplan.tcl
+
+tile-check-floorplan: $(TILE_DIR)/3_place.def
+	@$(call TILE_CHECK_FLOORPLAN,$(TILE_DIR)/3_place.def,$(TILE_DIR)/2_floorplan.def,flow/tile/settings.tcl) \
+	    | grep -v '^\[INFO ODB'; test $${PIPESTATUS[0]} -eq 0
+
+# Each check must reject its bad case, and for the reason that the case was
+# written for; this target fails if a check passes or stops for another cause
+TILE_BAD_CASE := tests/cases/cnoc_tile_bad_floorplan.def
+
+tile-check-cases:
+	@mkdir -p $(TILE_LOGS)
+	@! tclsh scripts/vt_share.tcl tests/cases/cnoc_tile_vt_over.v > $(TILE_LOGS)/vt_share_case.log 2>&1
+	@grep -q '^vt_share: FAIL: SLVT share' $(TILE_LOGS)/vt_share_case.log
+	@! $(call TILE_CHECK_FLOORPLAN,$(TILE_BAD_CASE),$(TILE_BAD_CASE),tests/cases/cnoc_tile_bad_settings.tcl) \
+	    > $(TILE_LOGS)/check_floorplan_case.log 2>&1
+	@grep -q '^check_floorplan: FAIL: [0-9]* checks failed' $(TILE_LOGS)/check_floorplan_case.log
+	@grep '^FAIL\|: FAIL' $(TILE_LOGS)/vt_share_case.log $(TILE_LOGS)/check_floorplan_case.log
+	@echo "tile-check-cases: both checks rejected their bad cases"
