@@ -20,3 +20,8 @@ include flow/fabric.mk
 include tools/sim_tile.mk
 include tools/sim_fabric.mk
 include murphi/model.mk
+
+# Checks of every landing (the README's test command)
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

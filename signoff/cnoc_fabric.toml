@@ -2,7 +2,7 @@
 # cnoc_fabric.toml : sign-off configuration of the fabric top
 # ============================================================================
 
-include  = ["signoff/cnoc_fabric.limits.toml"]
+include  = ["signoff/cnoc_fabric.limits.toml", "signoff/cnoc_fabric.power.toml"]
 design   = "designs/cnoc_fabric.json"
 patience = 4
 
@@ -20,12 +20,21 @@ sdc  = ["constraints/cnoc_fabric_func.sdc"]
 name = "shift"
 sdc  = ["constraints/cnoc_fabric_shift.sdc"]
 
+# Scan ports in functional mode: held by case analysis, budget kept short
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.05]
+output_ns = [0.0, 0.05]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
 # Hardened router tile
 [[macro]]
 name = "cnoc_tile"
 lef  = "build/cnoc_tile/abstract/cnoc_tile.lef"
 gds  = "build/cnoc_tile/6_final.gds"
-lib  = { slow = "build/cnoc_tile/abstract/cnoc_tile_ss.lib", typical = "build/cnoc_tile/abstract/cnoc_tile_tt.lib", fast = "build/cnoc_tile/abstract/cnoc_tile_ff.lib" }
+lib  = { slow = "build/cnoc_tile/abstract/cnoc_tile_SS.lib", typical = "build/cnoc_tile/abstract/cnoc_tile_TT.lib", fast = "build/cnoc_tile/abstract/cnoc_tile_FF.lib" }
 
 # Clock-domain crossings
 [[crossing]]

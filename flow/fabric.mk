@@ -1,0 +1,157 @@
+# ============================================================================
+# fabric.mk : fabric top synthesis and layout stages
+# ============================================================================
+
+FABRIC_TOP       := cnoc_fabric
+FABRIC_DIR       := $(BUILD)/cnoc_fabric
+FABRIC_LOGS      := $(FABRIC_DIR)/logs
+FABRIC_REPORTS   := $(FABRIC_DIR)/reports
+FABRIC_SDC       := constraints/cnoc_fabric_func.sdc
+FABRIC_SDC_SHIFT := constraints/cnoc_fabric_shift.sdc
+FABRIC_THREADS   := $(if $(filter 1 2 3 4,$(THREADS)),$(THREADS),4)
+FABRIC_PICTURE   := doc/images/cnoc_fabric_placed.png
+FABRIC_BUMPS     := signoff/cnoc_fabric.power.toml
+
+# The top reads every RTL file; the tile's own files give its ports while
+# it is a black box, and are left out once its timing view exists.
+FABRIC_PACKAGES  := rtl/cnoc_pkg.sv rtl/fabric/cnoc_site_pkg.sv
+FABRIC_TILE_RTL  := $(sort $(wildcard rtl/tile/*.sv))
+FABRIC_OWN_RTL   := $(sort $(wildcard rtl/common/*.sv)) \
+                    $(sort $(filter-out rtl/fabric/cnoc_site_pkg.sv,$(wildcard rtl/fabric/*.sv)))
+
+# Placed tile views from the tile flow
+FABRIC_TILE_LEF  := $(BUILD)/cnoc_tile/abstract/cnoc_tile.lef
+FABRIC_TILE_LIB  := $(firstword $(wildcard $(BUILD)/cnoc_tile/abstract/cnoc_tile_SS.lib \
+                                           $(BUILD)/cnoc_tile/abstract/cnoc_tile_ss.lib))
+FABRIC_RTL       := $(FABRIC_PACKAGES) $(FABRIC_OWN_RTL) $(if $(FABRIC_TILE_LIB),,$(FABRIC_TILE_RTL))
+
+FABRIC_KIT       := flow/common/kit.tcl flow/common/kit_views.tcl
+FABRIC_SETTINGS  := flow/fabric/settings.tcl flow/fabric/site_table.tcl
+FABRIC_ENV       := DESIGN_NAME=$(FABRIC_TOP) RESULTS_DIR=$(FABRIC_DIR) REPORTS_DIR=$(FABRIC_REPORTS) \
+                    SDC_FILE=$(FABRIC_SDC) NUM_CORES=$(FABRIC_THREADS) \
+                    TILE_LEF=$(FABRIC_TILE_LEF) TILE_LIB=$(FABRIC_TILE_LIB)
+
+.PHONY: fabric-synth fabric-floorplan fabric-place fabric-picture fabric-bumps fabric-sites
+.PHONY: fabric-stamp-check
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage is redone only when the sha256 of its inputs changes. The stamp
+# recipe runs every time but rewrites the stamp only on a change.
+# $(1): stamp file, $(2): input files, $(3): settings text
+define FABRIC_STAMP
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
+endef
+
+# $(1): log name, $(2): command
+define FABRIC_RUN
+	@mkdir -p $(FABRIC_LOGS) $(FABRIC_REPORTS)
+	@start=$$(date +%s); \
+	if ! $(2) > $(FABRIC_LOGS)/$(1).log 2>&1; then \
+	    tail -n 25 $(FABRIC_LOGS)/$(1).log; echo "$(1): failed, see $(FABRIC_LOGS)/$(1).log"; exit 1; \
+	fi; \
+	echo "$(1): done in $$(( $$(date +%s) - start )) s" | tee -a $(FABRIC_LOGS)/$(1).log
+endef
+
+fabric-stamp-check:
+
+# ----------------------------------------------------------------------------
+# Site table
+# ----------------------------------------------------------------------------
+
+# Regenerates the straps package and the layout table, and fails when the
+# copies in the checkout differ from what the generator gives
+FABRIC_SITE_FILES := rtl/fabric/cnoc_site_pkg.sv flow/fabric/site_table.tcl
+
+fabric-sites:
+	@mkdir -p $(FABRIC_DIR)/committed
+	@cp $(FABRIC_SITE_FILES) $(FABRIC_DIR)/committed/
+	tclsh flow/fabric/sites.tcl
+	@for file in $(FABRIC_SITE_FILES); do \
+	    cmp -s $$file $(FABRIC_DIR)/committed/$$(basename $$file) || { echo "fabric-sites: $$file changed"; exit 1; }; \
+	done
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+FABRIC_SYNTH_SCRIPT := tools/fabric_synth.tcl
+FABRIC_SYNTH_INPUTS := $(FABRIC_RTL) $(FABRIC_SDC) $(FABRIC_SYNTH_SCRIPT) $(TOOLS_SYNTH_SCRIPT) $(FABRIC_KIT) \
+                       $(FABRIC_TILE_LIB)
+
+$(FABRIC_DIR)/1_synth.stamp: fabric-stamp-check
+	$(call FABRIC_STAMP,$@,$(FABRIC_SYNTH_INPUTS),$(FABRIC_TOP) $(FABRIC_RTL))
+
+$(FABRIC_DIR)/1_synth.v: $(FABRIC_DIR)/1_synth.stamp
+	@rm -f $@
+	@printf '%s\n' $(FABRIC_RTL) > $(FABRIC_DIR)/1_synth.f
+	$(call FABRIC_RUN,1_synth,SYNTH_THREADS=$(FABRIC_THREADS) $(TOOLS_SYNTH) $(FABRIC_SYNTH_SCRIPT) \
+	    $(FABRIC_TOP) $(FABRIC_DIR)/1_synth.f $(FABRIC_SDC) $(FABRIC_DIR) $(FABRIC_TILE_LIB))
+
+fabric-synth: $(FABRIC_DIR)/1_synth.v
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+FABRIC_FLOORPLAN_INPUTS := $(FABRIC_DIR)/1_synth.v $(FABRIC_SDC) $(FABRIC_KIT) $(FABRIC_SETTINGS) \
+                           $(FABRIC_TILE_LEF) $(FABRIC_TILE_LIB) flow/fabric/floorplan.tcl \
+                           flow/fabric/pins.tcl flow/fabric/pdn.tcl flow/fabric/bump_sites.tcl \
+                           flow/fabric/area_report.tcl flow/common/scan_swap.tcl
+
+$(FABRIC_DIR)/2_floorplan.stamp: $(FABRIC_DIR)/1_synth.v fabric-stamp-check
+	$(call FABRIC_STAMP,$@,$(FABRIC_FLOORPLAN_INPUTS),)
+
+$(FABRIC_DIR)/2_floorplan.odb: $(FABRIC_DIR)/2_floorplan.stamp $(FABRIC_TILE_LEF)
+	@rm -f $@ $(FABRIC_DIR)/2_floorplan.def
+	$(call FABRIC_RUN,2_floorplan,$(FABRIC_ENV) $(TOOLS_PNR_RUN) flow/fabric/floorplan.tcl)
+	@cat $(FABRIC_REPORTS)/2_floorplan.rpt
+
+fabric-floorplan: $(FABRIC_DIR)/2_floorplan.odb
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+FABRIC_PLACE_INPUTS := $(FABRIC_DIR)/2_floorplan.def $(FABRIC_SDC) $(FABRIC_KIT) $(FABRIC_SETTINGS) \
+                       $(FABRIC_TILE_LEF) $(FABRIC_TILE_LIB) flow/fabric/place.tcl \
+                       flow/fabric/area_report.tcl flow/common/scan_stitch.tcl
+
+$(FABRIC_DIR)/3_place.stamp: $(FABRIC_DIR)/2_floorplan.odb fabric-stamp-check
+	$(call FABRIC_STAMP,$@,$(FABRIC_PLACE_INPUTS),)
+
+$(FABRIC_DIR)/3_place.odb: $(FABRIC_DIR)/3_place.stamp
+	@rm -f $@ $(FABRIC_DIR)/3_place.def
+	$(call FABRIC_RUN,3_place,$(FABRIC_ENV) $(TOOLS_PNR_RUN) flow/fabric/place.tcl)
+	@cat $(FABRIC_REPORTS)/3_place_summary.rpt
+
+fabric-place: $(FABRIC_DIR)/3_place.odb
+
+# ----------------------------------------------------------------------------
+# Bumps for sign-off
+# ----------------------------------------------------------------------------
+
+# Generated by flow/fabric/bumps.tcl (make fabric-bumps), which fails when
+# the copy in the checkout differs from what the generator gives
+fabric-bumps:
+	@mkdir -p $(FABRIC_DIR)/committed
+	@cp $(FABRIC_BUMPS) $(FABRIC_DIR)/committed/
+	tclsh flow/fabric/bumps.tcl
+	@cmp -s $(FABRIC_BUMPS) $(FABRIC_DIR)/committed/$(notdir $(FABRIC_BUMPS)) || \
+	    { echo "fabric-bumps: $(FABRIC_BUMPS) changed"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+# Generated from the placed top by flow/fabric/picture.tcl (make fabric-picture)
+fabric-picture: $(FABRIC_DIR)/3_place.odb
+	@mkdir -p $(dir $(FABRIC_PICTURE))
+	$(call FABRIC_RUN,picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FABRIC_DIR)/3_place.def \
+	    PICTURE_FILE=$(FABRIC_DIR)/3_place_full.png TILE_LEF=$(FABRIC_TILE_LEF) \
+	    openroad -no_splash -exit flow/fabric/picture.tcl)
+	convert $(FABRIC_DIR)/3_place_full.png -resize 900x900 -colors 64 $(FABRIC_PICTURE)

@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh : checks run on every landing
+# ============================================================================
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+# One step: a name, then the command; its log goes to build/ci
+step() {
+  local name=$1
+  shift
+  local log="$out/${name// /_}.log"
+  local start=$SECONDS
+  echo "=== $name: $*"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 20 "$log"
+  fi
+  grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF " "$log" | tail -n 40 || true
+}
+
+# Function: RTL, benches, mutants
+step "tile function" signoff run signoff/cnoc_tile.toml --only lock,design,bench,mutants --out "$out/tile_function"
+step "fabric function" signoff run signoff/cnoc_fabric.toml --only lock,design,bench,mutants --out "$out/fabric_function"
+
+# Tile flow at full size, as far as it goes
+step "tile flow" make tile-place
+step "tile floorplan targets" make tile-check-floorplan tile-vt-share
+step "tile early" signoff run signoff/cnoc_tile.toml --early build/cnoc_tile/3_place.def --out "$out/tile_early"
+step "tile equivalence" make tile-equiv
+
+# Fabric flow at full size, as far as it goes
+step "fabric flow" make fabric-place
+step "fabric floorplan targets" make fabric-check-floorplan fabric-vt-share
+step "fabric early" signoff run signoff/cnoc_fabric.toml --early build/cnoc_fabric/3_place.def --out "$out/fabric_early"
+step "fabric equivalence" make fabric-equiv
+
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
