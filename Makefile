@@ -11,6 +11,7 @@ all: handoff
 
 # Tool commands and tool-specific rules
 include tools/tools.mk
+include tools/own_checks.mk
 
 # Layout flow per level
 include flow/tile.mk
