@@ -16,6 +16,7 @@ include tools/own_checks.mk
 # Layout flow per level
 include flow/tile.mk
 include flow/fabric.mk
+include tools/equiv.mk
 
 # Simulation, model checking
 include tools/sim_tile.mk
