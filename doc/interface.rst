@@ -180,10 +180,11 @@ packet with the error tail.
 While the registered cluster ready is high, flits from the tile are forwarded
 to the cluster and the cluster's credits are passed to the tile. While it is
 low, every flit for the cluster is dropped and its credit returned to the
-tile at once, and the cluster's credit pulses are ignored. After a rise of the
-cluster's ready, the first credits that the cluster advertises on each VC are
-swallowed up to the number the tile still held, so the tile never has more
-flits outstanding than the cluster's buffer. The rest of a packet whose
+tile in the next cycle, and the cluster's credit pulses are ignored. Every
+credit from the unit to the tile leaves from a register of the unit. After a
+rise of the cluster's ready, the first credits that the cluster advertises on
+each VC are swallowed up to the number the tile still held, so the tile never
+has more flits outstanding than the cluster's buffer. The rest of a packet whose
 earlier flits were dropped, or that was cut by a ready fall, is dropped even
 after the ready rises, so the first flit the cluster receives on each VC after
 the rise is a head.
@@ -282,7 +283,7 @@ Counter 5r + p (0 to 39) counts flits leaving tile r on physical port p, where
 p 0 to 3 are ``ring0`` to ``ring3`` and p 4 is the local output. Counter
 40 + r counts flits entering tile r from its local-port unit, closing tails
 included. A flit on the counted channel in cycle c is in the counter's value
-from cycle c + 2 on. Counters reset to 0 with the fabric domain and wrap at
+from cycle c + 3 on. Counters reset to 0 with the fabric domain and wrap at
 2^48.
 
 6. Resets seen at the ports
@@ -346,7 +347,7 @@ Cluster ready falls while a close is already pending   the pending close is sent
 Cluster ready rises while a close is pending           no credit reaches the cluster until every pending close
                                                        has been sent, so the cluster cannot send in that time.
 Tile credit and cluster ready rise in one cycle        the entry is advertised once, within the re-advertisement.
-Flit for a cluster whose ready is low                  dropped, its credit returned to the tile in the same cycle.
+Flit for a cluster whose ready is low                  dropped, its credit returned to the tile in the next cycle.
 Fabric reset mid-packet on a local port                the cluster discards and terminates its half-transferred
                                                        packets (section 4.4). Headless flits that reach the unit
                                                        afterwards are dropped.

@@ -238,16 +238,19 @@ most 6 and leaves no margin.
 The credit round trip is the number of cycles from a grant to the next grant
 that can use the same credit. It is 6 on a direct link, and each register
 stage outside the tiles adds 2, one in each direction. Local loops assume a
-cluster whose turnaround equals a router's.
+cluster whose turnaround equals a router's. The local-port unit registers the
+credits it returns to the tile's local output (section 6), so the egress loop
+of a local port is one cycle longer than its ingress loop. The loops are
+listed in the following table.
 
-===========================================  ================  =====================
-Port                                         Stages each way   Credit loop (cycles)
-===========================================  ================  =====================
-Ring, direct link                            0                 6
-Ring, stretched link (station)               1                 8
-Local, unit at the outline only              1                 8
-Local, unit and second stage                 2                 10
-===========================================  ================  =====================
+===========================================  ================  ============  ============
+Port                                         Stages each way   Ingress loop  Egress loop
+===========================================  ================  ============  ============
+Ring, direct link                            0                 6             6
+Ring, stretched link (station)               1                 8             8
+Local, unit at the outline only              1                 8             9
+Local, unit and second stage                 2                 10            11
+===========================================  ================  ============  ============
 
 A lone VC streams at FIFO_DEPTH / loop of full rate, so 4/6 at depth 4 and 2/6
 at depth 2. A port with k usable VCs moves min(1, k x FIFO_DEPTH / loop) flits
@@ -270,8 +273,12 @@ FIFO_DEPTH     Usable VCs  Loop 6  Loop 8  Loop 10
 =============  ==========  ======  ======  =======
 
 Ring links have loops of 6 or 8 and the 10-cycle loops are local ports with
-three usable VCs, so every port fills at depth 4 and 5. Each output moving one
-flit per cycle gives 5 x 128 bit x 1.35 GHz = 864 Gb/s per router.
+three usable VCs, so every port fills at depth 4 and 5. The egress loops of 9
+and 11 cycles are covered by the cluster's buffer, which the tile's local
+output counts instead of FIFO_DEPTH. Three VCs of 4 entries give 12 / 11 flits
+per cycle, so a cluster that advertises at least 4 entries per VC takes one
+flit per cycle. Each output moving one flit per cycle gives
+5 x 128 bit x 1.35 GHz = 864 Gb/s per router.
 
 5. Congestion side-band
 =======================
@@ -302,7 +309,10 @@ goal ``congestion_react_cycles`` is at most 6.
 =============
 
 A local-port unit at the outline sits between each cluster and its tile. It
-registers every pin input (flit, ready, credit) and every pin output. Routes
+registers every pin input (flit, ready, credit), every pin output and the
+credits it returns to the tile. The returned credit of a flit dropped for a
+cluster in reset depends on that flit, and without the register it would run
+from the tile's output pins back to its credit input in one cycle. Routes
 that pass through a channel or over another tile add a second register stage
 between the unit and the tile (section 9.4). The unit keeps, per VC, the free
 entries of the tile's local FIFO that it has not yet advertised to the
@@ -440,12 +450,17 @@ Local-port unit (8)         outline nearest the cluster           every pin inpu
 Local second stage (3)      beside the tile on routes of          one per direction between the unit and the tile
                             section 9.4 with LOCAL_CHANNEL = 1
 Counter input copy (48)     beside the counted channel            registered copy of ``valid`` and ``head``
-Flit counters               notch strip                           48 counters of 48 bits
-Counter control             notch strip                           clk side of the command handshake, snapshot register
+Counter strip copy (48)     notch strip, beside its counter       second registered copy of ``valid`` and ``head``
+Flit counters               notch strip                           48 counters of 48 bits, 8 groups of 6 with one reset
+                                                                  copy each
+Snapshot first level (8)    notch strip, beside its group         48 bits, the selected counter of the group
+Snapshot register           notch strip                           48 bits, read by the APB block
+Counter control             notch strip                           clk side of the command handshake, one-hot clear and
+                                                                  snapshot select
 APB register block          notch strip, ``pclk``                 command, snapshot and response registers
 Synchronizers               beside their destination              two flops per crossing bit
 Reset                       reset synchronizer per domain         two flops each, then one fan-out register per tile
-                                                                  and per unit group
+                                                                  and per unit group, and one more per counter group
 ==========================  ====================================  =========================================================
 
 The site package, generated by the site script of the floorplan, gives
@@ -459,10 +474,21 @@ stage where ``LOCAL_CHANNEL`` is set, so a new table needs no RTL change.
 
 Counter 5r + p counts the flits leaving tile r on physical port p, at the
 tile's output pins. Counter 40 + r counts the flits entering tile r on its
-local input after the unit, closing tails included. A flit on the counted
-channel in cycle c is registered at the end of c and counted at the end of
-c + 1. In count mode 1 only heads are counted, so the counter counts packets.
-Counters wrap at 2^48.
+local input after the unit, closing tails included. The counters sit in the
+notch strip, far from most tiles, so each tap is registered twice. A flit on
+the counted channel in cycle c is registered beside the tile at the end of c,
+again at the strip at the end of c + 1, and counted at the end of c + 2. In
+count mode 1 only heads are counted, so the counter counts packets. Counters
+wrap at 2^48.
+
+Each counter is six 8-bit segments. A flag per segment records whether it
+holds all ones, and a segment steps when the flags of every segment below it
+are set, so no carry runs through more than one segment in a cycle. The flags
+are kept in step with the segments, and a clear or a reset clears them. The
+counters form eight groups, group r holding counters 5r to 5r + 4 and 40 + r,
+and each group has its own copy of the counter reset. The counters therefore
+enter and leave reset one cycle after the counter control, which issues no
+command in that cycle.
 
 8.3 APB register block
 ----------------------
@@ -474,6 +500,23 @@ command is carried out once in one ``clk`` cycle T. A snapshot takes all 48
 bits of the counter as they were at the start of T, so a read is coherent. A
 clear restarts the counter from 0 at T, and a flit counted in T still counts,
 so snapshot and clear together lose nothing.
+
+The snapshot passes two registered levels, because the 48 counters are spread
+along the strip. At the end of T the first level of the counter's group takes
+the selected counter, and at the end of T + 1 the snapshot register takes that
+group's value. The acknowledge rises at the end of T + 2, one cycle after the
+snapshot register has settled. The timing of a command is listed in the
+following table.
+
+=========  ==============================================================
+Cycle      Registers written at the end
+=========  ==============================================================
+T - 1      clear and snapshot select (one-hot), mode write, from the
+           synchronized request
+T          counter (clear), group first level (snapshot), count mode
+T + 1      snapshot register
+T + 2      acknowledge
+=========  ==============================================================
 
 The command crosses into the ``clk`` domain by a four-phase request and
 acknowledge, each through a two-flop synchronizer. The command fields are held
@@ -528,8 +571,11 @@ and ``clk`` nearest the centre of the fabric. Their cells are about 2,000 um2
 (estimate from 2,304 counter flops, 48 incrementers, the read multiplexer and
 the APB block), which need 3,230 um2 at 62%. With legs of 117 um (one tile
 and one channel) the strip of width w offers w x (234 - w) um2, so w must be
-at least 14.7 um, and the strip is 15 um. The wires that pass through it are
-budgeted in section 9.5. With 105 um tiles the outline is 355 um square with
+at least 14.7 um, and the strip is 15 um. The register stages that section 8.1
+lists for the bank add 779 flops, about 280 um2 as SDFHx1 (counted from the
+RTL). With them the bank needs about 3,680 um2 at 62% and a strip of at least
+17.0 um, so a 15 um strip no longer holds the whole bank. The wires that pass
+through it are budgeted in section 9.5. With 105 um tiles the outline is 355 um square with
 the notch from (245, 245), and with the 107 um tile of section 9.1 it is
 about 361 um square (both derived).
 

@@ -86,6 +86,7 @@ module cnoc_apb_regs #(
   logic                     command_bad;
   logic [31:0]              read_value;
   logic [COUNTER_WIDTH-1:0] snap_q;
+  logic                     ready_q;
   logic                     unused_bits;
 
   assign unused_bits   = ^{apb_paddr[1:0], apb_pwdata[31:17], apb_pwdata[15:14], apb_pwdata[7:2]};
@@ -121,7 +122,6 @@ module cnoc_apb_regs #(
   } command_state_t;
 
   command_state_t state;
-  logic           ready_q;
   logic           error_q;
   logic [31:0]    rdata_q;
 

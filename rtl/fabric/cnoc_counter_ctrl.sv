@@ -20,8 +20,7 @@ module cnoc_counter_ctrl #(
   output logic                    count_heads,
 
   output logic [NUM_COUNTERS-1:0] clear,
-  output logic                    snapshot_enable,
-  output logic [INDEX_WIDTH-1:0]  snapshot_index
+  output logic [NUM_COUNTERS-1:0] snapshot_select
 );
 
   localparam logic [1:0] OP_SNAPSHOT       = 2'd0;
@@ -29,15 +28,14 @@ module cnoc_counter_ctrl #(
   localparam logic [1:0] OP_SNAPSHOT_CLEAR = 2'd2;
   localparam logic [1:0] OP_SET_MODE       = 2'd3;
 
-  logic req_sync;
-  logic armed;
-  logic issue;
-  logic command_valid;
-  logic command_done;
-  logic mode_write;
-  logic mode_value;
-  logic do_clear;
-  logic do_snapshot;
+  logic       req_sync;
+  logic       armed;
+  logic       issue;
+  logic [2:0] command_step;
+  logic       mode_write;
+  logic       mode_value;
+  logic       do_clear;
+  logic       do_snapshot;
 
   // ---------------------------------------------------------------------------
   // Request synchronizer
@@ -55,34 +53,32 @@ module cnoc_counter_ctrl #(
 
   // armed stays low after reset until the request is seen low, so a request
   // cut by a fabric reset is not carried out when the reset ends.
-  assign issue       = req_sync & ~command_ack & armed & ~command_valid & ~command_done;
+  // command_step marks the cycles T, T + 1 and T + 2 of a command.
+  assign issue       = req_sync & ~command_ack & armed & ~|command_step;
   assign do_clear    = (command_op == OP_CLEAR) | (command_op == OP_SNAPSHOT_CLEAR);
   assign do_snapshot = (command_op == OP_SNAPSHOT) | (command_op == OP_SNAPSHOT_CLEAR);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed           <= 1'b0;
-      command_valid   <= 1'b0;
-      command_done    <= 1'b0;
+      command_step    <= '0;
       clear           <= '0;
-      snapshot_enable <= 1'b0;
+      snapshot_select <= '0;
       mode_write      <= 1'b0;
     end else begin
       armed           <= armed | ~req_sync;
-      command_valid   <= issue;
-      command_done    <= command_valid;
-      snapshot_enable <= issue & do_snapshot;
+      command_step    <= {command_step[1:0], issue};
       mode_write      <= issue & (command_op == OP_SET_MODE);
       for (int i = 0; i < NUM_COUNTERS; i++) begin
-        clear[i] <= issue & do_clear & (command_index == INDEX_WIDTH'(i));
+        clear[i]           <= issue & do_clear & (command_index == INDEX_WIDTH'(i));
+        snapshot_select[i] <= issue & do_snapshot & (command_index == INDEX_WIDTH'(i));
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      snapshot_index <= command_index;
-      mode_value     <= command_mode;
+      mode_value <= command_mode;
     end
   end
 
@@ -90,8 +86,9 @@ module cnoc_counter_ctrl #(
   // Mode, acknowledge, status
   // ---------------------------------------------------------------------------
 
-  // count_heads changes one cycle ahead of command_ack, so the APB side never
-  // sees the acknowledge before the new mode.
+  // The snapshot register loads at the end of T + 1 and the acknowledge rises
+  // at the end of T + 2, so the APB side samples a snapshot that has settled
+  // for a cycle. count_heads changes at the end of T, ahead of both.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_heads   <= 1'b0;
@@ -103,7 +100,7 @@ module cnoc_counter_ctrl #(
       end
       if (!req_sync) begin
         command_ack <= 1'b0;
-      end else if (command_done) begin
+      end else if (command_step[2]) begin
         command_ack <= 1'b1;
       end
       fabric_active <= 1'b1;
@@ -131,9 +128,11 @@ module cnoc_counter_ctrl #(
   assign checking = checks_on & (rst_n === 1'b1);
 
   a_one_op_per_request : assert property (@(posedge clk)
-    checking && (command_valid || command_done) |-> !issue);
+    checking && (|command_step) |-> !issue);
   a_clear_one_hot : assert property (@(posedge clk)
     checking |-> $onehot0(clear));
+  a_select_with_step : assert property (@(posedge clk)
+    checking && (|snapshot_select) |-> command_step[0]);
 `endif
 
 endmodule

@@ -1553,22 +1553,20 @@ module cnoc_fabric
     assign tap_head[NUM_PORTS * NUM_ROUTERS + r]  = tile_in_head[r];
   end
 
-  logic                    command_req;
-  logic [1:0]              command_op;
-  logic [INDEX_WIDTH-1:0]  command_index;
-  logic                    command_mode;
-  logic                    command_ack;
-  logic                    fabric_active;
-  logic                    count_heads;
-  logic [NUM_COUNTERS-1:0] counter_clear;
-  logic                    snapshot_enable;
-  logic [INDEX_WIDTH-1:0]  snapshot_index;
-  logic [COUNTER_WIDTH-1:0]  snapshot;
+  logic                     command_req;
+  logic [1:0]               command_op;
+  logic [INDEX_WIDTH-1:0]   command_index;
+  logic                     command_mode;
+  logic                     command_ack;
+  logic                     fabric_active;
+  logic                     count_heads;
+  logic [NUM_COUNTERS-1:0]  counter_clear;
+  logic [NUM_COUNTERS-1:0]  snapshot_select;
+  logic [COUNTER_WIDTH-1:0] snapshot;
 
   cnoc_flit_counters #(
-    .NUM_COUNTERS (NUM_COUNTERS),
-    .COUNTER_WIDTH  (COUNTER_WIDTH),
-    .INDEX_WIDTH  (INDEX_WIDTH)
+    .NUM_COUNTERS  (NUM_COUNTERS),
+    .COUNTER_WIDTH (COUNTER_WIDTH)
   ) u_flit_counters (
     .clk             (clk),
     .rst_n           (counter_rst_n),
@@ -1577,8 +1575,7 @@ module cnoc_fabric
     .tap_head        (tap_head),
     .count_heads     (count_heads),
     .clear           (counter_clear),
-    .snapshot_enable (snapshot_enable),
-    .snapshot_index  (snapshot_index),
+    .snapshot_select (snapshot_select),
     .snapshot        (snapshot)
   );
 
@@ -1596,8 +1593,7 @@ module cnoc_fabric
     .fabric_active   (fabric_active),
     .count_heads     (count_heads),
     .clear           (counter_clear),
-    .snapshot_enable (snapshot_enable),
-    .snapshot_index  (snapshot_index)
+    .snapshot_select (snapshot_select)
   );
 
   // ===========================================================================

@@ -273,7 +273,17 @@ module cnoc_local_port
     end
   end
 
-  assign tile_out_credit = send_credit;
+  // The returned credit of a dropped flit depends on the flit, so credits are
+  // registered before they go back. Without this register a path would run
+  // from the tile's output pins to its credit input, or from a second stage
+  // to the unit and back, in one cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_out_credit <= '0;
+    end else begin
+      tile_out_credit <= send_credit;
+    end
+  end
 
   // Pin output registers
   always_ff @(posedge clk) begin
@@ -293,12 +303,25 @@ module cnoc_local_port
     .gated_clk   (out_data_clk)
   );
 
+  // Flit control fields are reset, so no control output is unknown after
+  // reset; the payload is not
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      loc_out_vc    <= '0;
+      loc_out_head  <= 1'b0;
+      loc_out_tail  <= 1'b0;
+      loc_out_error <= 1'b0;
+      loc_out_dest  <= '0;
+    end else if (tile_out_valid) begin
+      loc_out_vc    <= tile_out_vc;
+      loc_out_head  <= tile_out_head;
+      loc_out_tail  <= tile_out_tail;
+      loc_out_error <= tile_out_error;
+      loc_out_dest  <= tile_out_dest;
+    end
+  end
+
   always_ff @(posedge out_data_clk) begin
-    loc_out_vc    <= tile_out_vc;
-    loc_out_head  <= tile_out_head;
-    loc_out_tail  <= tile_out_tail;
-    loc_out_error <= tile_out_error;
-    loc_out_dest  <= tile_out_dest;
     loc_out_data  <= tile_out_data;
   end
 

@@ -153,6 +153,8 @@ module cnoc_fabric_xcheck_tb;
   // Checks
   // ---------------------------------------------------------------------------
 
+  // The payload loc<r>_out_data has no reset and holds the last flit, so it
+  // is unknown until the first flit and is left out of this check.
   `define CHECK_LOCAL(r, cycle) \
     check(`"loc``r``_in_credit`", "control", loc``r``_in_credit, cycle); \
     check(`"loc``r``_out_valid`", "control", loc``r``_out_valid, cycle); \
@@ -163,7 +165,6 @@ module cnoc_fabric_xcheck_tb;
     if (cycle >= CLK_SETTLE) begin \
       check(`"loc``r``_out_vc`",   "data", loc``r``_out_vc,   cycle); \
       check(`"loc``r``_out_dest`", "data", loc``r``_out_dest, cycle); \
-      check(`"loc``r``_out_data`", "data", loc``r``_out_data, cycle); \
     end
 
   task automatic check_clk_outputs(int cycle);
