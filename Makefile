@@ -16,6 +16,7 @@ include tools/own_checks.mk
 # Layout flow per level
 include flow/tile.mk
 include flow/fabric.mk
+include flow/fabric_checks.mk
 include tools/equiv.mk
 
 # Simulation, model checking
@@ -27,3 +28,28 @@ include murphi/model.mk
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# SLVT share of the top's own cells, tiles counted at their own level
+.PHONY: fabric-vt-share
+fabric-vt-share: build/cnoc_fabric/3_place.def
+	tclsh scripts/vt_share.tcl build/cnoc_fabric/1_synth.v 32 cnoc_tile
+	tclsh scripts/vt_share.tcl build/cnoc_fabric/3_place.def 32 cnoc_tile
+
+# Hand-off views of both levels
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: tile-final tile-abstract fabric-final
+	mkdir -p $(HANDOFF)/cnoc_tile $(HANDOFF)/cnoc_fabric
+	cp $(BUILD)/cnoc_tile/6_final.gds $(BUILD)/cnoc_tile/6_final.v $(BUILD)/cnoc_tile/6_final.spef $(HANDOFF)/cnoc_tile/
+	cp $(BUILD)/cnoc_tile/abstract/cnoc_tile.lef $(BUILD)/cnoc_tile/abstract/cnoc_tile_*.lib $(HANDOFF)/cnoc_tile/
+	cp constraints/cnoc_tile_*.sdc $(HANDOFF)/cnoc_tile/
+	cp $(BUILD)/cnoc_fabric/6_final.gds $(BUILD)/cnoc_fabric/6_final.v $(BUILD)/cnoc_fabric/6_final.spef $(HANDOFF)/cnoc_fabric/
+	cp constraints/cnoc_fabric_*.sdc $(HANDOFF)/cnoc_fabric/
+
+# Whole sign-off of every level, tile first, then the project's own checks
+.PHONY: signoff
+signoff: handoff
+	signoff run signoff/cnoc_tile.toml --out $(BUILD)/signoff/cnoc_tile
+	signoff run signoff/cnoc_fabric.toml --out $(BUILD)/signoff/cnoc_fabric
+	$(MAKE) -k own-checks fabric-flat-timing tile-vt-share fabric-vt-share tile-check-floorplan fabric-check-floorplan

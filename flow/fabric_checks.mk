@@ -1,0 +1,102 @@
+# ============================================================================
+# fabric_checks.mk : fabric floorplan, flat timing and per-copy drop
+# ============================================================================
+
+FCHK_DIR       := $(BUILD)/fabric_checks
+FCHK_THREADS   := 4
+FCHK_FABRIC    := $(BUILD)/cnoc_fabric
+FCHK_TILE      := $(BUILD)/cnoc_tile
+FCHK_PLACED    ?= $(FCHK_FABRIC)/3_place.def
+FCHK_TILE_LEF  ?= $(FCHK_TILE)/abstract/cnoc_tile.lef
+FCHK_SETTINGS  := flow/fabric/settings.tcl
+FCHK_LIMITS    := signoff/cnoc_fabric.limits.toml
+FCHK_SOURCES   := signoff/cnoc_tile.power.toml
+
+.PHONY: fabric-check-floorplan fabric-check-cases fabric-flat-timing fabric-ir-per-copy
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------------
+
+# $(1): placed DEF, $(2): settings
+FCHK_FLOORPLAN = CHECK_PLACED=$(1) CHECK_SETTINGS=$(2) CHECK_LIMITS=$(FCHK_LIMITS) CHECK_TILE_LEF=$(FCHK_TILE_LEF) \
+                 CHECK_TILE_SOURCES=$(FCHK_SOURCES) openroad -no_splash -exit scripts/check_fabric_floorplan.tcl
+
+# The placed DEF is not made here, so that a check never starts the flow
+fabric-check-floorplan:
+	@test -r $(FCHK_PLACED) || { echo "fabric-check-floorplan: FAIL: no placed DEF $(FCHK_PLACED)"; exit 1; }
+	@$(call FCHK_FLOORPLAN,$(FCHK_PLACED),$(FCHK_SETTINGS)) | grep -v '^\[INFO ODB'; test $${PIPESTATUS[0]} -eq 0
+
+# The bad case moves u_tile1, turns u_tile4 and puts signals on M8. The
+# target fails if the check passes, stops early, or misses one of the three.
+FCHK_BAD_SITES    := tests/cases/cnoc_fabric_bad_sites.tcl
+FCHK_BAD_SETTINGS := tests/cases/cnoc_fabric_bad_settings.tcl
+FCHK_BAD_DEF      := $(FCHK_DIR)/bad_sites.def
+FCHK_BAD_LOG      := $(FCHK_DIR)/check_floorplan_case.log
+
+fabric-check-cases:
+	@test -r $(FCHK_PLACED) || { echo "fabric-check-cases: FAIL: no placed DEF $(FCHK_PLACED)"; exit 1; }
+	@mkdir -p $(FCHK_DIR)
+	@tclsh $(FCHK_BAD_SITES) $(FCHK_PLACED) $(FCHK_BAD_DEF) || \
+	    { echo "fabric-check-cases: FAIL: $(FCHK_BAD_SITES) does not apply to $(FCHK_PLACED)"; exit 1; }
+	@test $$(diff $(FCHK_PLACED) $(FCHK_BAD_DEF) | grep -c '^>') -eq 2 || \
+	    { echo "fabric-check-cases: FAIL: $(FCHK_BAD_SITES) does not change exactly two lines"; exit 1; }
+	@! $(call FCHK_FLOORPLAN,$(FCHK_BAD_DEF),$(FCHK_BAD_SETTINGS)) > $(FCHK_BAD_LOG) 2>&1
+	@grep -q '^check_fabric_floorplan: FAIL: [0-9]* checks failed' $(FCHK_BAD_LOG) && \
+	    grep -q '^FAIL tile_sites .*u_tile1 at ([0-9.]*, [0-9.]*), not' $(FCHK_BAD_LOG) && \
+	    grep -q '^FAIL tile_sites .*u_tile4 turned N, not FS' $(FCHK_BAD_LOG) && \
+	    grep -q '^FAIL channels .*(0,0)-(1,0) [0-9.]* um' $(FCHK_BAD_LOG) && \
+	    grep -q '^FAIL layer_settings .*signal M2-M8' $(FCHK_BAD_LOG) || \
+	    { echo "fabric-check-cases: FAIL: the check did not reject the case for its reasons, see $(FCHK_BAD_LOG)"; exit 1; }
+	@grep '^FAIL\|: FAIL' $(FCHK_BAD_LOG)
+	@echo "fabric-check-cases: the floorplan check rejected its bad case"
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+
+# One session for each mode and corner; every session reads both levels'
+# final netlists and parasitics, the tile's once for each copy
+FCHK_TIMING_DIR := $(FCHK_DIR)/flat_timing
+FCHK_MODES      := func shift
+FCHK_CORNERS    := SS FF
+
+# $(1): mode, $(2): corner
+FCHK_FLAT_RUN = FLAT_TOP_NETLIST=$(FCHK_FABRIC)/6_final.v FLAT_TOP_SPEF=$(FCHK_FABRIC)/6_final.spef \
+                FLAT_TILE_NETLIST=$(FCHK_TILE)/6_final.v FLAT_TILE_SPEF=$(FCHK_TILE)/6_final.spef \
+                FLAT_SDC=constraints/cnoc_fabric_$(1).sdc FLAT_MODE=$(1) FLAT_CORNER=$(2) \
+                FLAT_REPORTS=$(FCHK_TIMING_DIR) FLAT_THREADS=$(FCHK_THREADS) \
+                $(TOOLS_PNR_RUN) scripts/flat_timing.tcl
+
+fabric-flat-timing:
+	@mkdir -p $(FCHK_TIMING_DIR)
+	@failed=0; \
+	for mode in $(FCHK_MODES); do \
+	    for corner in $(FCHK_CORNERS); do \
+	        log=$(FCHK_TIMING_DIR)/$${mode}_$$corner.log; \
+	        $(call FCHK_FLAT_RUN,$$mode,$$corner) > $$log 2>&1; \
+	        status=$$?; \
+	        grep '^flat_timing' $$log || tail -n 5 $$log; \
+	        if [ $$status -ne 0 ] || ! grep -q '^flat_timing: PASS' $$log; then failed=1; fi; \
+	    done; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "fabric-flat-timing: FAIL, see $(FCHK_TIMING_DIR)"; exit 1; fi
+	@echo "fabric-flat-timing: PASS"
+
+# ----------------------------------------------------------------------------
+# Static drop of each tile copy
+# ----------------------------------------------------------------------------
+
+FCHK_IR_DIR       := $(FCHK_DIR)/ir_per_copy
+FCHK_SIGNOFF      ?= $(BUILD)/signoff/cnoc_fabric
+FCHK_TILE_SIGNOFF ?= $(BUILD)/signoff/cnoc_tile
+
+# Nine power analyses of the tile in one session take about 25 minutes
+fabric-ir-per-copy:
+	@mkdir -p $(FCHK_IR_DIR)
+	@IR_SIGNOFF=$(FCHK_SIGNOFF) IR_TILE_SIGNOFF=$(FCHK_TILE_SIGNOFF) IR_TILE_DEF=$(FCHK_TILE)/6_final.def \
+	    IR_TILE_SPEF=$(FCHK_TILE)/6_final.spef IR_LIMITS=signoff/cnoc_tile.limits.toml IR_REPORTS=$(FCHK_IR_DIR) \
+	    openroad -no_splash -exit scripts/ir_per_copy.tcl > $(FCHK_IR_DIR)/ir_per_copy.log 2>&1; \
+	status=$$?; \
+	grep '^ir_per_copy\|^copy \|^u_tile\|^own ' $(FCHK_IR_DIR)/ir_per_copy.log || tail -n 5 $(FCHK_IR_DIR)/ir_per_copy.log; \
+	test $$status -eq 0 && grep -q '^ir_per_copy: PASS' $(FCHK_IR_DIR)/ir_per_copy.log
