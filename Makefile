@@ -53,3 +53,12 @@ signoff: handoff
 	signoff run signoff/cnoc_tile.toml --out $(BUILD)/signoff/cnoc_tile
 	signoff run signoff/cnoc_fabric.toml --out $(BUILD)/signoff/cnoc_fabric
 	$(MAKE) -k own-checks fabric-flat-timing tile-vt-share fabric-vt-share tile-check-floorplan fabric-check-floorplan
+
+# Routed level gate: DRC markers and slack of the final stage
+.PHONY: tile-route-gate route-gate-case
+tile-route-gate: tile-final
+	tclsh scripts/route_gate.tcl cnoc_tile $(BUILD)/cnoc_tile/reports
+
+route-gate-case:
+	! tclsh scripts/route_gate.tcl bad tests/cases/route_gate_bad > $(BUILD)/route_gate_case.log 2>&1
+	grep -q '^route_gate: FAIL: bad has 3 unlisted misses' $(BUILD)/route_gate_case.log

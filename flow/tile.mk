@@ -9,13 +9,15 @@ TILE_REPORTS   := $(TILE_DIR)/reports
 TILE_RTL       := rtl/cnoc_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
 TILE_SDC       := constraints/cnoc_tile_func.sdc
 TILE_THREADS   := $(if $(filter 1 2 3 4 5 6 7 8,$(THREADS)),$(THREADS),8)
-TILE_PICTURE   := doc/images/cnoc_tile_placed.png
+TILE_PICTURE   := doc/images/cnoc_tile.png
+TILE_PICTURE_PLACED := doc/images/cnoc_tile_placed.png
 
 TILE_KIT       := flow/common/kit.tcl flow/common/kit_views.tcl
 TILE_ENV       := DESIGN_NAME=$(TILE_TOP) RESULTS_DIR=$(TILE_DIR) REPORTS_DIR=$(TILE_REPORTS) \
                   SDC_FILE=$(TILE_SDC) NUM_CORES=$(TILE_THREADS)
 
-.PHONY: tile-synth tile-floorplan tile-place tile-abstract tile-picture
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-abstract tile-picture
+.PHONY: tile-power-sources tile-picture-placed
 .PHONY: tile-vt-share tile-check-floorplan tile-check-cases tile-stamp-check
 
 # ----------------------------------------------------------------------------
@@ -93,6 +95,82 @@ $(TILE_DIR)/3_place.def: $(TILE_DIR)/3_place.stamp
 tile-place: $(TILE_DIR)/3_place.def
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+TILE_CTS_INPUTS := $(TILE_DIR)/3_place.def $(TILE_SDC) $(TILE_KIT) flow/common/kit_corners.tcl \
+                   flow/common/timing_summary.tcl flow/tile/settings.tcl flow/tile/cts.tcl
+
+$(TILE_DIR)/4_cts.stamp: $(TILE_DIR)/3_place.def tile-stamp-check
+	$(call TILE_STAMP,$@,$(TILE_CTS_INPUTS),)
+
+$(TILE_DIR)/4_cts.def: $(TILE_DIR)/4_cts.stamp
+	@rm -f $@ $(TILE_DIR)/4_cts.odb
+	$(call TILE_RUN,4_cts,$(TILE_ENV) $(TOOLS_PNR_RUN) flow/tile/cts.tcl)
+	@cat $(TILE_REPORTS)/4_cts_summary.rpt
+
+tile-cts: $(TILE_DIR)/4_cts.def
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+TILE_ROUTE_INPUTS := $(TILE_DIR)/4_cts.def $(TILE_SDC) $(TILE_KIT) flow/common/kit_corners.tcl \
+                     flow/common/timing_summary.tcl flow/tile/settings.tcl flow/tile/route.tcl
+
+$(TILE_DIR)/5_route.stamp: $(TILE_DIR)/4_cts.def tile-stamp-check
+	$(call TILE_STAMP,$@,$(TILE_ROUTE_INPUTS),)
+
+$(TILE_DIR)/5_route.def: $(TILE_DIR)/5_route.stamp
+	@rm -f $@ $(TILE_DIR)/5_route.odb
+	$(call TILE_RUN,5_route,$(TILE_ENV) $(TOOLS_PNR_RUN) flow/tile/route.tcl)
+	@cat $(TILE_REPORTS)/5_route_summary.rpt
+
+tile-route: $(TILE_DIR)/5_route.def
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+
+TILE_FINAL_INPUTS := $(TILE_DIR)/5_route.def $(TILE_KIT) flow/common/kit_corners.tcl \
+                     flow/common/timing_summary.tcl flow/common/drc_count.tcl flow/tile/settings.tcl \
+                     flow/tile/final.tcl flow/tile/final_timing.tcl constraints/cnoc_tile_func.sdc \
+                     constraints/cnoc_tile_shift.sdc flow/common/gds_merge.py
+
+$(TILE_DIR)/6_final.stamp: $(TILE_DIR)/5_route.def tile-stamp-check
+	$(call TILE_STAMP,$@,$(TILE_FINAL_INPUTS),)
+
+# $(1): mode
+TILE_FINAL_TIMING = $(TILE_ENV) SDC_FILE=constraints/cnoc_tile_$(1).sdc MODE=$(1) \
+                    $(TOOLS_PNR_RUN) flow/tile/final_timing.tcl
+
+# The GDS is written last, so that a failed step leaves the stage undone
+$(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.stamp
+	@rm -f $@ $(TILE_DIR)/6_final.def $(TILE_DIR)/6_final.odb
+	$(call TILE_RUN,6_final,$(TILE_ENV) $(TOOLS_PNR_RUN) flow/tile/final.tcl)
+	$(call TILE_RUN,6_final_func,$(call TILE_FINAL_TIMING,func))
+	$(call TILE_RUN,6_final_shift,$(call TILE_FINAL_TIMING,shift))
+	$(call TILE_RUN,6_final_gds,MERGE_DEF=$(TILE_DIR)/6_final.def MERGE_GDS=$@.part \
+	    $(PYTHON_EXE) flow/common/gds_merge.py)
+	@mv $@.part $@
+	@cat $(TILE_REPORTS)/6_final_checks.rpt $(TILE_REPORTS)/6_final_func_summary.rpt \
+	    $(TILE_REPORTS)/6_final_shift_summary.rpt
+
+tile-final: $(TILE_DIR)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Supply feed points for sign-off
+# ----------------------------------------------------------------------------
+
+# The include is generated from the final DEF and the fabric's M7 straps
+TILE_POWER_SOURCES := signoff/cnoc_tile.power.toml
+
+tile-power-sources: $(TILE_DIR)/6_final.gds
+	$(call TILE_RUN,power_sources,POWER_DEF=$(TILE_DIR)/6_final.def POWER_TOML=$(TILE_POWER_SOURCES) \
+	    openroad -no_splash -exit flow/tile/power_sources.tcl)
+	@grep '^power_sources:' $(TILE_LOGS)/power_sources.log
+
+# ----------------------------------------------------------------------------
 # Abstract
 # ----------------------------------------------------------------------------
 
@@ -101,9 +179,9 @@ tile-place: $(TILE_DIR)/3_place.def
 # a session of its own.
 TILE_ABSTRACT     := $(TILE_DIR)/abstract
 TILE_ABSTRACT_SDC := $(TILE_ABSTRACT)/$(TILE_TOP)_views.sdc
-TILE_ABSTRACT_INPUTS := $(TILE_DIR)/3_place.def $(TILE_SDC) $(TILE_KIT) flow/tile/abstract.tcl
+TILE_ABSTRACT_INPUTS := $(TILE_DIR)/6_final.gds $(TILE_SDC) $(TILE_KIT) flow/tile/abstract.tcl
 
-$(TILE_ABSTRACT)/abstract.stamp: $(TILE_DIR)/3_place.def tile-stamp-check
+$(TILE_ABSTRACT)/abstract.stamp: $(TILE_DIR)/6_final.gds tile-stamp-check
 	$(call TILE_STAMP,$@,$(TILE_ABSTRACT_INPUTS),SS TT FF)
 
 # $(1): corner
@@ -114,9 +192,9 @@ TILE_ABSTRACT_RUN = $(TILE_ENV) SDC_FILE=$(TILE_ABSTRACT_SDC) ABSTRACT_DIR=$(TIL
 $(TILE_ABSTRACT)/views.done: $(TILE_ABSTRACT)/abstract.stamp
 	@rm -f $@ $(TILE_ABSTRACT)/*.lef $(TILE_ABSTRACT)/*.lib
 	@grep -v '^ *set_driving_cell' $(TILE_SDC) > $(TILE_ABSTRACT_SDC)
-	$(call TILE_RUN,4_abstract_SS,$(call TILE_ABSTRACT_RUN,SS))
-	$(call TILE_RUN,4_abstract_TT,$(call TILE_ABSTRACT_RUN,TT))
-	$(call TILE_RUN,4_abstract_FF,$(call TILE_ABSTRACT_RUN,FF))
+	$(call TILE_RUN,7_abstract_SS,$(call TILE_ABSTRACT_RUN,SS))
+	$(call TILE_RUN,7_abstract_TT,$(call TILE_ABSTRACT_RUN,TT))
+	$(call TILE_RUN,7_abstract_FF,$(call TILE_ABSTRACT_RUN,FF))
 	@touch $@
 
 tile-abstract: $(TILE_ABSTRACT)/views.done
@@ -125,13 +203,21 @@ tile-abstract: $(TILE_ABSTRACT)/views.done
 # Picture
 # ----------------------------------------------------------------------------
 
-# Generated from the placed tile by flow/common/picture.tcl (make
-# tile-picture) and cut to 16 colours to keep the file small
-tile-picture: $(TILE_DIR)/3_place.def
-	@mkdir -p $(dir $(TILE_PICTURE))
-	$(call TILE_RUN,picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TILE_DIR)/3_place.def \
+# Generated from the placed and the final tile by flow/common/picture.tcl
+# (make tile-picture-placed, make tile-picture) and cut to 16 colours to
+# keep each file under 300 kB
+tile-picture-placed: $(TILE_DIR)/3_place.def
+	@mkdir -p $(dir $(TILE_PICTURE_PLACED))
+	$(call TILE_RUN,picture_placed,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TILE_DIR)/3_place.def \
 	    PICTURE_FILE=$(TILE_DIR)/3_place.png openroad -no_splash -exit flow/common/picture.tcl)
-	convert $(TILE_DIR)/3_place.png -colors 16 PNG8:$(TILE_PICTURE)
+	convert $(TILE_DIR)/3_place.png -colors 16 PNG8:$(TILE_PICTURE_PLACED)
+
+tile-picture: $(TILE_DIR)/6_final.gds
+	@mkdir -p $(dir $(TILE_PICTURE))
+	$(call TILE_RUN,picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TILE_DIR)/6_final.def \
+	    PICTURE_FILE=$(TILE_DIR)/6_final.png openroad -no_splash -exit flow/common/picture.tcl)
+	convert $(TILE_DIR)/6_final.png -colors 16 PNG8:$(TILE_PICTURE)
+	@test $$(stat -c %s $(TILE_PICTURE)) -lt 300000 || { echo "tile-picture: $(TILE_PICTURE) is 300 kB or more"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -160,5 +246,10 @@ tile-check-cases:
 	@! $(call TILE_CHECK_FLOORPLAN,$(TILE_BAD_CASE),$(TILE_BAD_CASE),tests/cases/cnoc_tile_bad_settings.tcl) \
 	    > $(TILE_LOGS)/check_floorplan_case.log 2>&1
 	@grep -q '^check_floorplan: FAIL: [0-9]* checks failed' $(TILE_LOGS)/check_floorplan_case.log
-	@grep '^FAIL\|: FAIL' $(TILE_LOGS)/vt_share_case.log $(TILE_LOGS)/check_floorplan_case.log
-	@echo "tile-check-cases: both checks rejected their bad cases"
+	@! tclsh flow/common/drc_count.tcl tests/cases/cnoc_tile_bad_drc.rpt > $(TILE_LOGS)/drc_count_case.log 2>&1
+	@grep -q '^drc_count: FAIL: 2 markers' $(TILE_LOGS)/drc_count_case.log
+	@! tclsh flow/common/drc_count.tcl tests/cases/cnoc_tile_garbled_drc.rpt > $(TILE_LOGS)/drc_garbled_case.log 2>&1
+	@grep -q '^drc_count: FAIL: unparsed line 3' $(TILE_LOGS)/drc_garbled_case.log
+	@grep '^FAIL\|: FAIL' $(TILE_LOGS)/vt_share_case.log $(TILE_LOGS)/check_floorplan_case.log \
+	    $(TILE_LOGS)/drc_count_case.log $(TILE_LOGS)/drc_garbled_case.log
+	@echo "tile-check-cases: every check rejected its bad cases"

@@ -2,10 +2,11 @@ Runs
 ====
 
 Every run that decided something is listed in the following table, with its
-record in this folder. Timing is at SS with ideal clocks before the clock
-tree. Overflow is in gcell tracks of global routing (a trial route where the
-run stops before routing), and area is the cell area of the level's own
-cells, taps and fill aside.
+record in this folder. Setup is at SS, with ideal clocks before the clock
+tree and the propagated tree after it, and hold is the worse of SS and FF
+from the clock tree on. Overflow is in gcell tracks of global routing (a
+trial route where the run stops before routing), and area is the cell area
+of the level's own cells, taps and fill aside.
 
 =================================  =====================  ========  =========  =========  ========  =====  ==========
 Run                                Stage reached          WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC    Area (um2)
@@ -15,4 +16,7 @@ cnoc_fabric_02_place_standin       placement (stand-in)   -26.5     -352       +
 cnoc_fabric_03_place               placement              -263.7    -17,792    +5.2       29,547    n/a    5,129
 cnoc_tile_02_synthesis             synthesis              n/a       n/a        n/a        n/a       n/a    5,311
 cnoc_tile_03_place                 placement              +12.9     0.0        +4.4       0         n/a    6,516
+cnoc_tile_04_cts                   clock tree             +25.1     0.0        +12.1      n/a       n/a    7,223
+cnoc_tile_05_route                 detailed route         +24.7     0.0        +10.3      0         0      7,403
+cnoc_tile_06_signoff               sign-off (fail)        +27.4     0.0        +9.4       0         0      7,403
 =================================  =====================  ========  =========  =========  ========  =====  ==========

@@ -31,21 +31,33 @@ step() {
   grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF " "$log" | tail -n 40 || true
 }
 
-# Function: RTL, benches, mutants
-step "tile function" signoff run signoff/cnoc_tile.toml --only lock,design,bench,mutants --out "$out/tile_function"
-step "fabric function" signoff run signoff/cnoc_fabric.toml --only lock,design,bench,mutants --out "$out/fabric_function"
+# Function checks run beside the flows; their verdicts are read at the end
+signoff run signoff/cnoc_tile.toml --only lock,design,bench,mutants --out "$out/tile_function" \
+  > "$out/tile_function.log" 2>&1 &
+tile_function=$!
+signoff run signoff/cnoc_fabric.toml --only lock,design,bench,mutants --out "$out/fabric_function" \
+  > "$out/fabric_function.log" 2>&1 &
+fabric_function=$!
 
-# Tile flow at full size, as far as it goes
-step "tile flow" make tile-place
+# Tile flow at full size, through detailed routing
+step "tile flow" make tile-final tile-abstract
+step "tile route gate" make tile-route-gate
 step "tile floorplan targets" make tile-check-floorplan tile-vt-share
 step "tile early" signoff run signoff/cnoc_tile.toml --early build/cnoc_tile/3_place.def --out "$out/tile_early"
 step "tile equivalence" make tile-equiv
+step "own check cases" make tile-check-cases fabric-check-cases route-gate-case tile-equiv-case
 
 # Fabric flow at full size, as far as it goes
 step "fabric flow" make fabric-place
 step "fabric floorplan targets" make fabric-check-floorplan fabric-vt-share
 step "fabric early" signoff run signoff/cnoc_fabric.toml --early build/cnoc_fabric/3_place.def --out "$out/fabric_early"
 step "fabric equivalence" make fabric-equiv
+
+# Verdicts of the function checks
+step "tile function" wait "$tile_function"
+cat "$out/tile_function.log" | grep -E "^(PASS|FAIL|OPEN) |^SIGNOFF " || true
+step "fabric function" wait "$fabric_function"
+cat "$out/fabric_function.log" | grep -E "^(PASS|FAIL|OPEN) |^SIGNOFF " || true
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -2,7 +2,7 @@
 # cnoc_tile.toml : sign-off configuration of the router tile
 # ============================================================================
 
-include = "signoff/cnoc_tile.limits.toml"
+include = ["signoff/cnoc_tile.limits.toml", "signoff/cnoc_tile.power.toml"]
 design  = "designs/cnoc_tile.json"
 patience = 2
 

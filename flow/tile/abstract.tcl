@@ -8,10 +8,11 @@ set results  $::env(RESULTS_DIR)
 set abstract $::env(ABSTRACT_DIR)
 set top      $::env(DESIGN_NAME)
 
-read_db $results/3_place.odb
+read_db $results/6_final.odb
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $kit_rc_script
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $results/6_final.spef
 
 # The abstract does not depend on the corner, so the slow session writes it
 if {$view_corner eq "SS"} {

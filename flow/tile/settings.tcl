@@ -54,3 +54,39 @@ set tile_place_density  0.70
 set tile_scan_clock  clk
 set tile_scan_enable scan_en
 set tile_scan_chains 4
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# LVT buffers throughout the tree. The clock wire estimate uses M5, where
+# the trunk and most leaf wires run, in place of the kit's default of about
+# 51 ohm/um.
+set tile_clock_root_buffer  BUFx16f_ASAP7_75t_L
+set tile_clock_buffers      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tile_clock_wire_layer   M5
+set tile_clock_cluster_size 24
+set tile_clock_cluster_span 24.0
+set tile_clock_slew_ps      60.0
+set tile_trunk_rule         clock_trunk
+set tile_trunk_layers       M4:M6
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# Hold is repaired with 15 ps in hand at FF, because hold inside a tile
+# reads 4 to 6 ps worse in flat timing of the top than in the tile alone
+set tile_setup_margin_ps 10.0
+set tile_hold_margin_ps  15.0
+set tile_slew_margin_pct 10
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+
+# Fillers only, because decap cells placed after routing can break spacing
+# to wires. Each threshold flavour needs its own, to keep its implant.
+set tile_fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set tile_rc_rules    rcx_patterns.rules
