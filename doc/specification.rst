@@ -560,24 +560,49 @@ tile abstract.
 The outline is a 3x3 grid of tile sites with the north-east site missing. The
 management processor and fuse bank sit in that notch, which holds no cell or
 wire of the fabric. Plain channels between tiles are 12 um, which is their
-limit. An 8 um margin along the outer edges holds the local-port units and
-their pins. A unit has about 320 flops and 130 um2 of cells (estimate), which
-take about 2 um of depth along a tile edge at 62%, and its 282 pins fit on
-every second track of about 27 um of edge.
+limit. The margins along the outer edges hold the local-port units and their
+pins. A unit has about 320 flops and 130 um2 of cells (estimate), which take
+about 2 um of depth along a tile edge at 62%, and its 282 pins fit on every
+second track of about 27 um of edge.
+
+Three margins also carry links. One link of 296 wires needs
+296 / (0.7 x 36.5) = 11.6 um of width under the rule of section 9.5. The
+margins are listed in the following table with what each carries.
+
+======  ===========================================================  ==========
+Edge    Contents besides the local-port units of its own tiles       Width (um)
+======  ===========================================================  ==========
+South   none                                                         8
+West    link 7-4 beside rows 1 and 2, link 3-0 beside row 0, the     24
+        second stage of router 4, one corner of link 3-0
+East    link 2-3 beside row 0, link 6-7 beside row 1, one corner of  24
+        each
+North   link 6-7 along columns 0 and 1, the second stage of router   25
+        5, the horizontal spread of the local 3 and 5 wires
+======  ===========================================================  ==========
+
+A link and a unit alone need about 14 um. The trial global routes of fabric
+run 04 still overflowed with 15 um margins, where a link turns beside a unit
+and its second stage, and they stopped overflowing there at 24 um (west and
+east) and 25 um (north).
 
 The APB block and the counter bank sit in an L-shaped strip along the two
 notch edges, where the APB pins and ``pclk`` are placed nearest the processor
-and ``clk`` nearest the centre of the fabric. Their cells are about 2,000 um2
-(estimate from 2,304 counter flops, 48 incrementers, the read multiplexer and
-the APB block), which need 3,230 um2 at 62%. With legs of 117 um (one tile
-and one channel) the strip of width w offers w x (234 - w) um2, so w must be
-at least 14.7 um, and the strip is 15 um. The register stages that section 8.1
-lists for the bank add 779 flops, about 280 um2 as SDFHx1 (counted from the
-RTL). With them the bank needs about 3,680 um2 at 62% and a strip of at least
-17.0 um, so a 15 um strip no longer holds the whole bank. The wires that pass
-through it are budgeted in section 9.5. With 105 um tiles the outline is 355 um square with
-the notch from (245, 245), and with the 107 um tile of section 9.1 it is
-about 361 um square (both derived).
+and ``clk`` nearest the centre of the fabric. The bank is 2,304 counter flops,
+48 incrementers, the read multiplexer, the APB block and the 779 flops of the
+register stages that section 8.1 lists (counted from the RTL), about
+3,680 um2 at 62%. With legs of about 117 um the strip of width w offers
+w x (234 - w) um2, so the bank alone needs w of at least 17.0 um. Each leg
+also carries two routes, link 6-7 with local 6 along the horizontal leg
+(576 wires) and link 6-7 with link 2-3 along the vertical leg (592 wires),
+which take 23.2 um under the same rule, and the strip holds the station of
+link 6-7, two of its corners and the unit of router 6. The strip is 36 um,
+because the trial routes of fabric run 04 overflowed in the horizontal leg at
+25 and 30 um. The notch then keeps the size of one tile site.
+
+With the placed and routed tile of 102.6 x 102.6 um the outline is
+379.836 x 364.770 um and the notch runs from (277.236, 261.360) to the
+north-east corner, as the site script prints them.
 
 9.3 Sites, pin frame and orientations
 -------------------------------------
@@ -630,29 +655,55 @@ ports of sites (0,1), (1,1) and (2,1) cannot face their outline edge.
 Every link that does not face, and every local port that does not face the
 outline, takes the route listed in the following table. Channels are named by
 the rows or columns they separate, and the strip has a vertical leg beside
-site (1,2) and a horizontal leg above site (2,1).
+site (1,2) and a horizontal leg above site (2,1). Horizontal runs over a tile
+are impossible, because the tile owns M1 to M6 there, but vertical runs over
+a tile use M7.
 
-=====================  =============================================================  =====================
-Route                  Segments in order                                              Stages
-=====================  =============================================================  =====================
-Link 2-3 (stretched)   east margin beside (2,0), channel rows 0-1 over column 2,      station in channel
-                       channel columns 1-2 in row 1, strip vertical leg               columns 1-2
-Link 3-0 (stretched)   channel rows 1-2 over column 1, channel columns 0-1 in         station in channel
-                       row 1, channel rows 0-1 over column 0, west margin beside      columns 0-1
-                       (0,0)
-Link 6-7 (stretched)   east margin beside (2,1), strip horizontal leg, channel        station at the strip
-                       rows 1-2 over columns 1 and 0                                  corner
+=====================  =============================================================  ==============================
+Route                  Segments in order                                              Corners and stages
+=====================  =============================================================  ==============================
+Link 2-3 (stretched)   east margin beside (2,0), channel rows 0-1 over column 2,      corner at the east margin;
+                       channel columns 1-2 in row 1, strip vertical leg               station in channel rows 0-1
+                                                                                      below the strip
+Link 3-0 (stretched)   M7 over (1,1), channel rows 0-1 over columns 1 and 0, west     station in channel rows 0-1
+                       margin beside (0,0)                                            below the port of router 3;
+                                                                                      corner at the west margin
+Link 6-7 (stretched)   east margin beside (2,1), strip horizontal leg, strip          corners at the east margin and
+                       vertical leg, north margin over columns 1 and 0, M7 over       the strip corner; station at
+                       (0,2)                                                          the north end of the strip;
+                                                                                      corner above router 7's port
 Link 7-4               west margin beside (0,2) and (0,1)                             none
 Link 7-3 (Y, ring1)    channel rows 1-2 over columns 0 and 1                          none
-Local 4                channel rows 1-2 over column 0, unit in the west margin        second stage
-Local 5                across channel rows 1-2, M7 over site (1,2), unit in the       second stage
-                       north margin
-Local 6                strip horizontal leg, unit in the east margin                  second stage
-=====================  =============================================================  =====================
+Local 4                channel rows 1-2 over column 0                                 unit and second stage in the
+                                                                                      west margin
+Local 5                across channel rows 1-2, M7 over (1,2)                         unit and second stage in the
+                                                                                      north margin
+Local 6                strip horizontal leg                                           unit and second stage in the
+                                                                                      strip beside the east margin
+=====================  =============================================================  ==============================
 
-A local route that passes through a channel or the strip, or over another
-tile, takes a second register stage beside the tile. The local ports of
-routers 3 and 7 face the north margin directly and have none.
+Link 6-7 takes the north margin, because the channel between rows 1 and 2
+holds about 560 horizontal tracks in global routing and link 7-3 already
+takes 296 of them. Its two halves are about 290 and 310 um long.
+
+A buffer that placement or repair puts on the straight line between two far
+pins lands on the far side of a tile, and the wire to it then crosses the
+tile. Each half of a stretched link is therefore cut at every corner of its
+route by one buffer per wire (BUFx6f), placed in the crossing of the two
+corridors that meet there, so that every piece of the wire runs along one
+corridor. The corner buffers are kept from repair, and each station, with
+its own logic, is fenced where its route passes its middle. Placement keeps
+cells out of the band where the channel between rows 1 and 2 meets the
+strip, because link 2-3, link 6-7 and the trunk of the clock tree all turn
+there.
+
+A local route that passes through a channel or over another tile takes a
+second register stage. It sits beside the unit, because the unit's credit
+logic reads the stage's registers in the same cycle, and the wires between
+the stage and the tile are plain. The local ports of routers 3 and 7 face the
+north margin directly and have none. The pins of local 5 are centred at
+three quarters of the tile at site (1,2) and those of local 3 at one quarter,
+so that the two units lie side by side.
 
 9.5 Track budgets
 -----------------
@@ -664,37 +715,38 @@ pair. M2 and M3 are kept for cell access and pin stubs. A segment is within
 budget when its wires take at most 70% of those tracks, leaving the rest for
 power straps, vias and pin access. The wire count is taken at the worst cut
 across the segment. The budget of every shared segment is listed in the
-following table for the site table of section 9.3 (derived).
+following table for the outline of section 9.2 (derived).
 
 =========================================  =====  ======  =====================  =====  ======
 Segment                                    Width  Tracks  Wires at worst cut     Wires  Use
 =========================================  =====  ======  =====================  =====  ======
-Channel rows 1-2 over column 0             12     437     link 6-7, link 7-3     592    135%
-Channel rows 1-2 over column 1             12     437     links 6-7, 7-3, half   740    169%
-                                                          of link 3-0
-Strip horizontal leg                       15     546     link 6-7, local 6      576    105%
-Strip vertical leg                         15     546     link 2-3               296    54%
+Channel rows 1-2 over column 0             12     434     link 7-3               296    68%
+Channel rows 1-2 over column 1             12     434     link 7-3               296    68%
+Channel rows 0-1 over column 0             12     434     link 3-0               296    68%
+Channel rows 0-1 over column 1             12     434     link 3-0               296    68%
+Channel rows 0-1 over column 2             12     434     link 2-3               296    68%
 Channel columns 1-2 in row 1               12     437     link 2-3               296    68%
-Channel columns 0-1 in row 1               12     437     link 3-0               296    68%
-Channel rows 0-1 over column 0             12     437     link 3-0               296    68%
-Channel rows 0-1 over column 2             12     437     link 2-3               296    68%
-West margin beside (0,1) and (0,2)         8      291     link 7-4               296    102%
-West margin beside (0,0)                   8      291     link 3-0               296    102%
-East margin beside (2,0)                   8      291     link 2-3               296    102%
-East margin beside (2,1)                   8      291     link 6-7               296    102%
-M7 over site (1,2)                         105    1,640   local 5 (M7 only)      280    17%
+Strip horizontal leg                       36     1,314   link 6-7, local 6      576    44%
+Strip vertical leg                         36     1,314   links 6-7 and 2-3      592    45%
+North margin over columns 0 and 1          25     912     link 6-7, local 5      436    48%
+West margin beside (0,1) and (0,2)         24     876     link 7-4               296    34%
+West margin beside (0,0)                   24     876     link 3-0               296    34%
+East margin beside (2,0)                   24     876     link 2-3               296    34%
+East margin beside (2,1)                   24     876     link 6-7               296    34%
+M7 over site (1,1)                         103    1,603   link 3-0 (M7 only)     296    18%
+M7 over site (0,2)                         103    1,603   link 6-7 (M7 only)     296    18%
+M7 over site (1,2)                         103    1,603   local 5 (M7 only)      280    17%
 =========================================  =====  ======  =====================  =====  ======
 
-Local 4 takes up to 140 further tracks near the middle of the channel
-between rows 1 and 2 over column 0, where link 7-3 has not yet joined.
+Local 4 joins the channel between rows 1 and 2 west of the ports of router
+7, so its wires and those of link 7-3 do not meet at one cut. The north
+margin counts up to 140 wires of local 5 that move sideways between the tile
+and its unit. The M7 supply straps take a further 9% of every M7 figure.
 
-One link needs 296 / (0.7 x 36.5) = 11.6 um of width, so a margin that
-carries a link must be widened to 12 um, and the strip's horizontal leg needs
-23 um for its two routes. The channel between rows 1 and 2 carries two to
-three links' worth of wires in a plain channel that cannot be wider than
-12 um. With the current site table that channel is over budget, and the top
-cannot be routed within the budget until the site script weighs channel load
-or the strap choice changes. This item is open.
+The trial global route of the placed top has no overflow (fabric runs 04
+and 05). After the clock tree it overflows by 226 tracks (fabric run 05),
+mostly along the east edge of the tiles at sites (1,1) and (1,2) next to
+that band, so the budget above does not yet hold there once the tree is in.
 
 10. Power
 =========

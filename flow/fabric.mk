@@ -31,7 +31,8 @@ FABRIC_ENV       := DESIGN_NAME=$(FABRIC_TOP) RESULTS_DIR=$(FABRIC_DIR) REPORTS_
                     SDC_FILE=$(FABRIC_SDC) NUM_CORES=$(FABRIC_THREADS) \
                     TILE_LEF=$(FABRIC_TILE_LEF) TILE_LIB=$(FABRIC_TILE_LIB)
 
-.PHONY: fabric-synth fabric-floorplan fabric-place fabric-picture fabric-bumps fabric-sites
+.PHONY: fabric-synth fabric-floorplan fabric-place fabric-cts fabric-route fabric-final
+.PHONY: fabric-picture fabric-bumps fabric-sites
 .PHONY: fabric-stamp-check
 
 # ----------------------------------------------------------------------------
@@ -130,6 +131,71 @@ $(FABRIC_DIR)/3_place.odb: $(FABRIC_DIR)/3_place.stamp
 	@cat $(FABRIC_REPORTS)/3_place_summary.rpt
 
 fabric-place: $(FABRIC_DIR)/3_place.odb
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+FABRIC_VIEWS      := flow/fabric/views.tcl flow/common/kit.tcl flow/common/kit_corners.tcl \
+                     flow/common/timing_summary.tcl $(FABRIC_TILE_LEF) \
+                     $(wildcard $(BUILD)/cnoc_tile/abstract/cnoc_tile_SS.lib $(BUILD)/cnoc_tile/abstract/cnoc_tile_FF.lib)
+FABRIC_CTS_INPUTS := $(FABRIC_DIR)/3_place.def $(FABRIC_SDC) $(FABRIC_VIEWS) $(FABRIC_SETTINGS) flow/fabric/cts.tcl
+
+$(FABRIC_DIR)/4_cts.stamp: $(FABRIC_DIR)/3_place.odb fabric-stamp-check
+	$(call FABRIC_STAMP,$@,$(FABRIC_CTS_INPUTS),)
+
+$(FABRIC_DIR)/4_cts.odb: $(FABRIC_DIR)/4_cts.stamp
+	@rm -f $@ $(FABRIC_DIR)/4_cts.def
+	$(call FABRIC_RUN,4_cts,$(FABRIC_ENV) $(TOOLS_PNR_RUN) flow/fabric/cts.tcl)
+	@cat $(FABRIC_REPORTS)/4_cts_summary.rpt
+
+fabric-cts: $(FABRIC_DIR)/4_cts.odb
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+FABRIC_ROUTE_INPUTS := $(FABRIC_DIR)/4_cts.def $(FABRIC_SDC) $(FABRIC_VIEWS) $(FABRIC_SETTINGS) flow/fabric/route.tcl
+
+$(FABRIC_DIR)/5_route.stamp: $(FABRIC_DIR)/4_cts.odb fabric-stamp-check
+	$(call FABRIC_STAMP,$@,$(FABRIC_ROUTE_INPUTS),)
+
+$(FABRIC_DIR)/5_route.odb: $(FABRIC_DIR)/5_route.stamp
+	@rm -f $@ $(FABRIC_DIR)/5_route.def
+	$(call FABRIC_RUN,5_route,$(FABRIC_ENV) $(TOOLS_PNR_RUN) flow/fabric/route.tcl)
+	@cat $(FABRIC_REPORTS)/5_route_summary.rpt
+
+fabric-route: $(FABRIC_DIR)/5_route.odb
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+
+FABRIC_TILE_GDS     := $(BUILD)/cnoc_tile/6_final.gds
+FABRIC_FINAL_INPUTS := $(FABRIC_DIR)/5_route.def $(FABRIC_VIEWS) $(FABRIC_SETTINGS) flow/fabric/final.tcl \
+                       flow/fabric/final_timing.tcl $(FABRIC_SDC) $(FABRIC_SDC_SHIFT) \
+                       flow/fabric/gds_merge.py $(FABRIC_TILE_GDS)
+
+$(FABRIC_DIR)/6_final.stamp: $(FABRIC_DIR)/5_route.odb fabric-stamp-check
+	$(call FABRIC_STAMP,$@,$(FABRIC_FINAL_INPUTS),)
+
+# $(1): mode
+FABRIC_FINAL_TIMING = $(FABRIC_ENV) SDC_FILE=constraints/cnoc_fabric_$(1).sdc MODE=$(1) \
+                      $(TOOLS_PNR_RUN) flow/fabric/final_timing.tcl
+
+# The GDS is written last, so that a failed step leaves the stage undone
+$(FABRIC_DIR)/6_final.gds: $(FABRIC_DIR)/6_final.stamp
+	@rm -f $@ $(FABRIC_DIR)/6_final.def $(FABRIC_DIR)/6_final.odb
+	$(call FABRIC_RUN,6_final,$(FABRIC_ENV) $(TOOLS_PNR_RUN) flow/fabric/final.tcl)
+	$(call FABRIC_RUN,6_final_func,$(call FABRIC_FINAL_TIMING,func))
+	$(call FABRIC_RUN,6_final_shift,$(call FABRIC_FINAL_TIMING,shift))
+	$(call FABRIC_RUN,6_final_gds,MERGE_DEF=$(FABRIC_DIR)/6_final.def MERGE_GDS=$@.part \
+	    MERGE_TILE_LEF=$(FABRIC_TILE_LEF) MERGE_TILE_GDS=$(FABRIC_TILE_GDS) $(PYTHON_EXE) flow/fabric/gds_merge.py)
+	@mv $@.part $@
+	@cat $(FABRIC_REPORTS)/6_final_checks.rpt $(FABRIC_REPORTS)/6_final_func_summary.rpt \
+	    $(FABRIC_REPORTS)/6_final_shift_summary.rpt
+
+fabric-final: $(FABRIC_DIR)/6_final.gds
 
 # ----------------------------------------------------------------------------
 # Bumps for sign-off

@@ -41,10 +41,9 @@ proc fabric_regions {} {
     return $regions
 }
 
-# The counter bank takes the strip and the channel between columns 1 and 2
+# The counter bank takes the strip
 proc fabric_bank_boxes {} {
-    set regions [fabric_regions]
-    concat [dict get $regions strip] [list [lindex [dict get $regions channel] 1]]
+    dict get [fabric_regions] strip
 }
 
 proc overlap {low_a high_a low_b high_b} {

@@ -75,6 +75,7 @@ foreach {router entry} $fabric_sites {
 }
 set row_1_2     [expr {($row_y(1) + $fabric_tile_height + $row_y(2)) / 2}]
 set column_0_1  [expr {($column_x(0) + $fabric_tile_width + $column_x(1)) / 2}]
+set column_1_east [expr {$column_x(1) + 0.75 * $fabric_tile_width}]
 set strip_south [expr {($row_y(1) + $fabric_tile_height + $notch_y0) / 2}]
 
 # ----------------------------------------------------------------------------
@@ -96,7 +97,8 @@ foreach {router entry} $fabric_sites {
     if {!$local_channel} {
         # The local edge faces the outline: south for N, north for FS
         set edge [expr {$orient in {N FN} ? "S" : "N"}]
-        set centre [expr {$x + $fabric_tile_width / 2}]
+        set share [expr {[dict exists $fabric_local_pin_share $router] ? [dict get $fabric_local_pin_share $router] : 0.5}]
+        set centre [expr {$x + $share * $fabric_tile_width}]
         set high [expr {$edge eq "N" ? $notch_x0 - $keep_out : $die_x1 - $keep_out}]
         place_pin_row $names $layer_ns $edge $centre $keep_out $high
         continue

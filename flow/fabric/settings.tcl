@@ -29,8 +29,15 @@ set fabric_pin_step_tracks            2
 #   router {edge channel}
 set fabric_local_exit {
   4 {W row_1_2}
-  5 {N column_0_1}
+  5 {N column_1_east}
   6 {E strip_south}
+}
+
+# Local ports that face the outline have their pins centred on the tile,
+# except router 3, whose north edge also takes the pins of router 5
+#   router {share of the tile width}
+set fabric_local_pin_share {
+  3 0.25
 }
 
 # ----------------------------------------------------------------------------
@@ -54,6 +61,65 @@ set fabric_m8_m9_cut_pitch   0.114
 set fabric_signal_layers  M2-M7
 set fabric_clock_layers   M4-M7
 set fabric_place_density  0.60
+set fabric_setup_margin_ps 0.0
+
+# Stretched links detour round tiles and the notch, and a buffer placed on
+# a straight line between two far pins lands on the wrong side of a tile.
+# Each half of such a link therefore gets one buffer per wire at every
+# corner of its corridor, and each station is fenced at the middle of the
+# route. Corners are listed from the tile towards the station.
+#   {router port} {station {corners on the router's side} {corners on the partner's side}}
+set fabric_link_routes {
+  {6 2} {strip_north            {east_at_strip strip_corner} {north_over_router_7}}
+  {7 0} {strip_north            {north_over_router_7} {east_at_strip strip_corner}}
+  {2 2} {rows_0_1_below_strip   {east_at_rows_0_1} {}}
+  {3 2} {rows_0_1_below_strip   {} {east_at_rows_0_1}}
+  {3 0} {rows_0_1_below_router_3 {} {west_at_rows_0_1}}
+  {0 3} {rows_0_1_below_router_3 {west_at_rows_0_1} {}}
+}
+set fabric_corner_buffer BUFx6f_ASAP7_75t_R
+
+# Each local port that leaves through a channel has its unit and second
+# stage fenced together beside its pins (router 4 in the west margin, 5 in
+# the north margin, 6 in the strip), because the unit's credit logic reads
+# the stage's registers in the same cycle. The plain wires between stage
+# and tile then cross the channel straight, for router 5 over the tile at
+# site (1,2) on M7.
+#   spot {cell name prefixes}
+set fabric_local_fences {
+  strip_east          {g_local[6].}
+  north_over_column_1 {g_local[5].}
+  west_at_rows_1_2    {g_local[4].}
+}
+set fabric_fence_length 40.0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The tree balances the tiles' clock pins, whose insertion delay inside the
+# tile the timing views give, against the top's own registers
+set fabric_clock_root_buffer  BUFx16f_ASAP7_75t_L
+set fabric_clock_buffers      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set fabric_clock_wire_layer   M5
+set fabric_clock_cluster_size 24
+set fabric_clock_cluster_span 24.0
+set fabric_clock_slew_ps      60.0
+
+# ----------------------------------------------------------------------------
+# Timing repair and routing
+# ----------------------------------------------------------------------------
+
+set fabric_hold_margin_ps 10.0
+set fabric_top_layer      M7
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+
+set fabric_fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                       FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set fabric_rc_rules   rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -15,8 +15,14 @@ set root [file normalize [file join [file dirname [info script]] .. ..]]
 set tile_width   102.600
 set tile_height  102.600
 set channel       12.000
-set margin         8.000
-set strip         15.000
+set strip         36.000
+
+# Margins by outline edge. Every margin holds local-port units; the west,
+# east and north margins also carry one stretched or detoured link each.
+set margin_west   24.000
+set margin_east   24.000
+set margin_south   8.000
+set margin_north  25.000
 
 # Tile origins sit on the placement grid of the top
 set grid_x         0.054
@@ -115,8 +121,8 @@ proc on_grid {value grid direction} {
   set steps [expr {$direction eq "up" ? ceil($steps - 1e-9) : floor($steps + 1e-9)}]
   expr {$steps * $grid}
 }
-set origin_x [on_grid $margin $grid_x up]
-set origin_y [on_grid $margin $grid_y up]
+set origin_x [on_grid $margin_west $grid_x up]
+set origin_y [on_grid $margin_south $grid_y up]
 set pitch_x  [on_grid [expr {$tile_width + $channel}] $grid_x down]
 set pitch_y  [on_grid [expr {$tile_height + $channel}] $grid_y down]
 
@@ -428,8 +434,8 @@ foreach link $facing_links {
 }
 
 # Outline
-set die_width  [on_grid [expr {$origin_x + 2 * $pitch_x + $tile_width + $margin}] $grid_x up]
-set die_height [on_grid [expr {$origin_y + 2 * $pitch_y + $tile_height + $margin}] $grid_y up]
+set die_width  [on_grid [expr {$origin_x + 2 * $pitch_x + $tile_width + $margin_east}] $grid_x up]
+set die_height [on_grid [expr {$origin_y + 2 * $pitch_y + $tile_height + $margin_north}] $grid_y up]
 lassign [site_origin {1 2}] column1_x row2_y
 lassign [site_origin {2 1}] column2_x row1_y
 set notch_x [on_grid [expr {$column1_x + $tile_width + $strip}] $grid_x up]
@@ -502,7 +508,7 @@ lappend lines "set fabric_tile_width   [um $tile_width]"
 lappend lines "set fabric_tile_height  [um $tile_height]"
 lappend lines "set fabric_pitch        {[um $pitch_x] [um $pitch_y]}"
 lappend lines "set fabric_channel      {[um $channel_x] [um $channel_y]}"
-lappend lines "set fabric_margin       [um $margin]"
+lappend lines "set fabric_margins      {[um $margin_west] [um $margin_east] [um $margin_south] [um $margin_north]}"
 lappend lines "set fabric_strip        [um $strip]"
 lappend lines "set fabric_die          {0.000 0.000 [um $die_width] [um $die_height]}"
 lappend lines "set fabric_notch        {[um $notch_x] [um $notch_y] [um $die_width] [um $die_height]}"
