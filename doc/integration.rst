@@ -12,7 +12,9 @@ clusters through local ports and the management processor through APB, and is
 delivered as a hardened block with the router tile ``cnoc_tile`` hardened
 inside it. Its outline is a 3x3 grid of tile sites with the north-east site
 missing, and the management processor and fuse bank are placed in that
-notch.
+notch. With the 102.6 um tile the outline is 379.836 x 364.770 um, and the
+notch runs from (277.236, 261.360) to the north-east corner (fabric run 04).
+The notch holds no cell, wire, supply shape or bump of the fabric.
 
 2. Clocks
 =========
@@ -53,53 +55,64 @@ Pin            Domain       Minimum low time
 ``presetn``    ``pclk``     30 ns, with ``pclk`` running
 =============  ===========  ================================
 
+The ``rst_n`` length also spans three ``pclk`` periods, which the APB side
+needs to see a fabric reset, so ``pclk`` must run during a fabric reset.
 While ``test_mode`` is 1 both resets are held released inside the fabric, so
 scan shift is never disturbed. A cluster's own reset reaches the fabric only
-through its ``loc<r>_in_ready`` pin.
+through its ``loc<r>_in_ready`` pin, which must stay low for at least 4
+``clk`` cycles.
 
 4. Scan
 =======
 
 The fabric has 37 scan chains, each with its own ``scan_in`` and ``scan_out``
-bit. They shift at 100 MHz in mode ``shift``, and no chain crosses a clock
-domain. The chains are listed in the following table. Their lengths are given
-in the Chartreuse-NOC specification, section 7.4.
+bit. Every tile has four chains on ``clk``, which the top wires straight to
+its pins. They shift at 100 MHz in mode ``shift``, and no chain crosses a
+clock domain. The chains are listed in the following table. Their lengths are
+given in the Chartreuse-NOC specification, section 7.4.
 
 ===========  ===========  ================================================
 Chain        Clock        Content
 ===========  ===========  ================================================
-4r + c       ``clk``      chain c (0 to 3) of tile r (0 to 7)
+0 to 31      ``clk``      chain 4r + c is chain c (0 to 3) of tile r (0 to 7)
 32 to 35     ``clk``      the top's own flops in the ``clk`` domain
 36           ``pclk``     the APB register block
 ===========  ===========  ================================================
 
 The scan flops are inserted and stitched by the layout flow, so the RTL ties
 every ``scan_out`` to 0 and the chains exist only in the layout netlist.
+Chain 0 of every tile inverts the data it shifts, so a pattern leaves it
+complemented. The project's scan shift check has shifted a random pattern
+through all 37 chains of the placed netlists of tile run 03 and fabric
+run 03.
 
 5. Local ports
 ==============
 
 Cluster r connects to the ``loc<r>_*`` pins on the outline edge listed in the
-following table. Each edge carries 282 pins per port.
+following table. Each port has 282 pins. The loops are counted in ``clk``
+cycles for a cluster whose turnaround equals a router's.
 
-======  ======  =================  ==========================
-Router  Site    Outline edge       Credit loop (cycles)
-======  ======  =================  ==========================
-0       (0,0)   south              8
-1       (1,0)   south              8
-2       (2,0)   south              8
-3       (1,2)   north              8
-4       (0,1)   west               10
-5       (1,1)   north, over (1,2)  10
-6       (2,1)   east               10
-7       (0,2)   north              8
-======  ======  =================  ==========================
+======  ======  =================  ============  ============
+Router  Site    Outline edge       Ingress loop  Egress loop
+======  ======  =================  ============  ============
+0       (0,0)   south              8             9
+1       (1,0)   south              8             9
+2       (2,0)   south              8             9
+3       (1,2)   north              8             9
+4       (0,1)   west               10            11
+5       (1,1)   north, over (1,2)  10            11
+6       (2,1)   east               10            11
+7       (0,2)   north              8             9
+======  ======  =================  ============  ============
+
+The pins of router 5 sit on the north edge above site (1,2), three quarters
+of the way along that tile, and those of router 3 one quarter of the way.
 
 The pins have 300 ps input and output delay against the fabric's clock at the
 local-port registers. The constraints drive each input as a BUFx2_ASAP7_75t_R
-would and load each output with 10 fF. The loops
-assume a cluster whose turnaround from flit to credit equals a router's.
-A cluster with a longer turnaround needs a deeper buffer to keep full rate.
+would and load each output with 10 fF. A cluster with a longer turnaround
+than a router's needs a deeper buffer to keep full rate.
 The partner obligations of a cluster are given in the Chartreuse-NOC
 interface, section 4.4, and in short are:
 
@@ -107,7 +120,9 @@ interface, section 4.4, and in short are:
   in reset,
 * treat ``loc<r>_out_ready`` low as a reset of the fabric side,
 * start each VC with a head after the fabric's ready rises,
-* advertise at most 15 entries per VC,
+* at its own ready rise, start with an empty buffer and advertise its whole
+  depth, at most 15 entries per VC,
+* accept flits that arrive after its ready rise and before its first credit,
 * accept packets that end in a tail with ``error`` set.
 
 6. APB
@@ -150,27 +165,34 @@ to M7, and the tiles use M1 to M6. The static drop budget is 1.7% of the
 supply in the top and 0.7% in each tile at virus power, which the
 Chartreuse-NOC specification, section 10.2, derives from the limit of 3% at
 1.25 times virus power. The budget holds only with every bump of the
-pattern connected.
+pattern connected. The tile's worst drop is 0.683% when it is fed only where
+the top's M7 straps cross its M6 pins (tile run 06). The top's drop has not
+been measured yet.
 
 9. Hand-off views
 =================
 
-The Makefile's default target, ``handoff``, is the one that builds the views
-listed in the following table from a clean checkout, into
-``build/cnoc_tile/`` and ``build/cnoc_fabric/``. Its rule and the flow stages
-that write these views are not in place yet, and no view has been built.
+``make``, whose default target is ``handoff``, builds both levels from a clean
+checkout and copies the views listed in the following table into
+``build/handoff/cnoc_tile/`` and ``build/handoff/cnoc_fabric/``.
 
-==========  ==============================  ==============================================
-View        Tile (``cnoc_tile``)            Fabric (``cnoc_fabric``)
-==========  ==============================  ==============================================
-GDS         routed tile                     fabric with the eight tiles merged
-LEF         abstract with the pin frame     abstract with the outline, notch and pins
-Liberty     SS, TT and FF timing views      SS, TT and FF timing views
-Netlist     layout netlist with scan        layout netlist with scan, tiles as instances
-SPEF        per corner                      per corner, tiles as instances
-SDC         ``func`` and ``shift``          ``func`` and ``shift``
-==========  ==============================  ==============================================
+==========  =====================================  =====================================
+View        Tile (``cnoc_tile``)                   Fabric (``cnoc_fabric``)
+==========  =====================================  =====================================
+GDS         routed tile                            fabric with the eight tiles merged
+LEF         abstract with the pin frame            not built yet
+Liberty     SS, TT and FF timing views             not built yet
+Netlist     layout netlist with scan               layout netlist with scan, tiles as
+                                                   instances
+SPEF        extracted at one RC corner             extracted at one RC corner, tiles as
+                                                   instances
+SDC         ``func`` and ``shift``                 ``func`` and ``shift``
+==========  =====================================  =====================================
 
-The timing views of each level are written from an SDC without driving cells
-on the clock, one corner per session, so that the clock-to-output arcs of each
-corner are its own.
+The tile's timing views are written from the routed tile with its clock
+tree, one corner per session, from an SDC without driving cells, so that the
+clock-to-output arcs of each corner are its own. The tile's views exist and
+were used by fabric run 05. The fabric's views need the final stage of the
+top, which has not run, because the top's route stops in global routing
+(fabric run 05), so ``make handoff`` has not yet completed. No rule builds a
+LEF or Liberty view of the fabric yet.

@@ -50,8 +50,11 @@ Port                         Dir    Bits   Function
 ===========================  =====  =====  =========================================================
 
 The straps are static while the clock runs. The tile reads them into its
-route table while ``rst_n`` is low, so they must be stable for the whole
-reset.
+route table while its logic is in reset, so they must be stable for the whole
+reset. The tile registers ``rst_n`` once, so its logic enters reset one cycle
+after ``rst_n`` falls at the pin and leaves it one cycle after ``rst_n``
+rises. Its outputs are idle from the first cycle in reset, and it accepts a
+flit on its input pins from the first cycle after it leaves reset.
 
 2. Fabric top ports
 ===================
@@ -133,8 +136,8 @@ because all tiles have the same depth and reset together. Its counters for
 the local output reset to 0, and the local-port unit passes the cluster's
 credits to it. The tile never sends initial credits, and the unit models the
 tile's local FIFO space instead. A sender never holds more credits for a VC
-than the receiver's buffer has entries, FIFO_DEPTH at a tile and at most 15 at
-a cluster.
+than the receiver's buffer has entries, FIFO_DEPTH (5) at a tile and at most
+15 at a cluster.
 
 4. Local port protocol
 ======================
@@ -162,7 +165,9 @@ the registered cluster ready is high and no close is pending. After reset, and
 after every rise of the cluster's ready, it sends one credit pulse per VC and
 cycle until it has advertised every free entry of the tile's local FIFO
 (FIFO_DEPTH per VC after reset), and then one pulse for each entry that
-frees. A flit that arrives while the registered cluster ready is low is
+frees. Credits that were advertised before the cluster's ready fell and not
+used count as free again, so a cluster that resets on an idle port receives
+exactly FIFO_DEPTH pulses per VC. A flit that arrives while the registered cluster ready is low is
 dropped. A flit other than a head on a VC that has no open packet is dropped,
 and its entry is advertised again.
 
@@ -183,11 +188,14 @@ low, every flit for the cluster is dropped and its credit returned to the
 tile in the next cycle, and the cluster's credit pulses are ignored. Every
 credit from the unit to the tile leaves from a register of the unit. After a
 rise of the cluster's ready, the first credits that the cluster advertises on
-each VC are swallowed up to the number the tile still held, so the tile never
-has more flits outstanding than the cluster's buffer. The rest of a packet whose
+each VC are swallowed up to the number the tile still held toward the
+cluster, so the tile ends with exactly the cluster's depth in credits. Until
+the cluster's first credit arrives, the unit can still forward flits for
+which the tile held credits, never more than the cluster's depth. The rest of a packet whose
 earlier flits were dropped, or that was cut by a ready fall, is dropped even
-after the ready rises, so the first flit the cluster receives on each VC after
-the rise is a head.
+after the ready rises, with its credit returned to the tile in the next
+cycle, so the first flit the cluster receives on each VC after the rise is a
+head.
 
 4.4 Cluster obligations
 -----------------------
@@ -206,8 +214,11 @@ No.  Obligation
      terminate every half-received one.
 4    Send a head as the first flit on each VC after ``loc<r>_out_ready`` rises.
 5    Send flits only against credits, and keep to the flit rules of section 3.1.
-6    Advertise at most 15 entries per VC, and return one credit per freed entry.
-7    Accept a packet whose tail has ``error`` set and ``data`` 0.
+6    At its own ready rise, have an empty buffer, advertise one credit per buffer
+     entry (at most 15 per VC), and then return one credit per freed entry.
+7    Accept flits that arrive after its ready rise and before its first credit
+     has reached the fabric (section 4.3).
+8    Accept a packet whose tail has ``error`` set and ``data`` 0.
 ===  ==============================================================================
 
 5. APB register block
@@ -257,7 +268,10 @@ Offset  Name        Access  Content
 ======  ==========  ======  ==================================================================
 
 fabric_active is 1 while the ``clk`` domain is out of reset, seen through a
-two-flop synchronizer. count_heads is the mode last set. The COMMAND
+two-flop synchronizer. count_heads is the count mode as the ``clk`` domain
+holds it, seen through a two-flop synchronizer. It is the mode last set once
+that command has completed, and 0 after a fabric reset. An APB reset alone
+leaves it unchanged. The COMMAND
 operations are listed in the following table.
 
 ==  ==================  ===========================================================
@@ -299,8 +313,10 @@ follows:
   the first cycle in which the cluster holds a credit is accepted.
 * During the APB reset ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0.
   The block leaves reset two ``pclk`` cycles after ``presetn`` rises. An access
-  whose setup phase falls in those two cycles is held with ``apb_pready`` low
-  until the block is out of reset, and then completes as in section 5.1.
+  whose setup phase falls in those two cycles is taken in its access phase
+  instead. It is held with ``apb_pready`` low until the block is out of reset,
+  and then completes as in section 5.1. An access in the first ``pclk`` cycle
+  after ``presetn`` rises therefore waits and completes.
 * STATUS.fabric_active rises two to three ``pclk`` cycles after the fabric
   domain leaves reset. A COMMAND write before that ends with pslverr.
 * During a cluster reset the fabric's other local ports and the APB block are

@@ -16,15 +16,15 @@ channels.
 1.1 Levels and names
 --------------------
 
-The two levels are listed in the following table. The instance counts are
-estimates until the first synthesis run is recorded.
+The two levels are listed in the following table with their planned size
+and the count of the latest run of each.
 
-=======================  ===============  ============================  ====================
-Level                    Module           Instances                     Cell limit (locked)
-=======================  ===============  ============================  ====================
-Router tile (8 copies)   ``cnoc_tile``    about 40,000 (estimate)       80,000
-Fabric top               ``cnoc_fabric``  about 25,000 own (estimate)   50,000
-=======================  ===============  ============================  ====================
+=======================  ===============  =================  ====================================  ==========
+Level                    Module           Planned            Latest count                          Cell limit
+=======================  ===============  =================  ====================================  ==========
+Router tile (8 copies)   ``cnoc_tile``    about 40,000       40,753 placed (tile run 06)           80,000
+Fabric top               ``cnoc_fabric``  about 25,000 own   27,081 synthesized (fabric run 05)    50,000
+=======================  ===============  =================  ====================================  ==========
 
 The tiles are ``u_tile0`` to ``u_tile7``. Router r sits at torus position
 x = r mod 4, y = r div 4, so r = 4y + x.
@@ -38,8 +38,9 @@ at an instance. It is 4 or 5, whichever the first synthesis puts nearer 40,000
 tile instances, because section 4.3 shows that smaller depths cannot fill the
 8- and 10-cycle credit loops. If neither value comes near, the size estimate
 is corrected and the tile is neither padded nor cut. The first synthesis
-gave 25,520 cells at depth 4 and 29,483 at depth 5, before scan, buffering
-and taps, so ``FIFO_DEPTH`` is 5 (run record ``runs/cnoc_tile_01_depth.rst``).
+(tile run 01) gave 25,520 cells at depth 4 and 29,483 at depth 5, before
+scan, buffering and taps. ``FIFO_DEPTH`` is therefore 5.
+The routed tile at depth 5 has 40,753 placed instances (tile run 06).
 
 2. Channel and flit
 ===================
@@ -230,7 +231,8 @@ is 4H cycles, plus one per station, plus one if the destination's local route
 has a second stage, less one if the source's has. With the site table of
 section 9.3 the worst pair is router 7 to router 6, one stretched hop into a
 second-stage route, at 6 cycles per hop (derived). That equals the goal of at
-most 6 and leaves no margin.
+most 6 and leaves no margin. The fabric bench's ``zero_load`` run measures
+6.00 cycles per hop, worst from router 7 to router 6.
 
 4.3 Credit loops and port fill
 ------------------------------
@@ -278,7 +280,8 @@ and 11 cycles are covered by the cluster's buffer, which the tile's local
 output counts instead of FIFO_DEPTH. Three VCs of 4 entries give 12 / 11 flits
 per cycle, so a cluster that advertises at least 4 entries per VC takes one
 flit per cycle. Each output moving one flit per cycle gives
-5 x 128 bit x 1.35 GHz = 864 Gb/s per router.
+5 x 128 bit x 1.35 GHz = 864 Gb/s per router. The router bench's ``peak``
+run measures 864.0 Gb/s against the goal of at least 855 Gb/s.
 
 5. Congestion side-band
 =======================
@@ -303,7 +306,9 @@ route request written from the end of cycle t + 2 on can reflect it, and one
 written at the end of t + 3 must. Across the fabric the chain is send
 register, optional station, input register, fold register and request
 register, at most 5 cycles from a neighbour's send register (derived). The
-goal ``congestion_react_cycles`` is at most 6.
+goal ``congestion_react_cycles`` is at most 6, and the router bench's
+``sideband`` run measures 2 cycles from the pin change to the first head
+whose choice follows it.
 
 6. Local port
 =============
@@ -327,6 +332,17 @@ as entries drain. When a cluster's ready falls the unit closes every open
 packet from that cluster with an inserted tail that has ``error`` set, and
 drops the rest of every packet for that cluster, returning its credits to the
 tile, so the network keeps draining.
+
+The unit also counts the credits it has advertised to the cluster and that
+the cluster has not yet used. When the cluster's ready falls, these are
+added back to the free entries, because credits on the wire and in the
+cluster are lost with its reset. A flit for the cluster that is dropped
+after its ready has risen, because its packet was cut, returns its credit
+to the tile at once, as one dropped while ready is low does. On the egress
+side a cluster starts with an empty buffer and advertises its whole depth
+after each ready rise, and the unit swallows as many of those credits as the
+tile still held toward the cluster, so the tile ends with exactly the
+cluster's depth.
 
 The stale window of a port is the number of cycles in which flits and credits
 can still be in flight through its outline registers. It is 2 cycles for every
@@ -364,9 +380,11 @@ output is held inactive while ``test_mode`` = 1 so that scan shift is never
 disturbed. These two-flop synchronizers hold the only asynchronous-reset
 flops of the design and are not on a scan chain. The fabric reset then passes
 one registered fan-out stage, one copy beside each tile and one per group of
-top units, so the ``rst_n`` pin of the tile is a synchronous reset. Every
-other flop uses synchronous reset, because the kit's scan flops have no reset
-pin. Data registers of flits have no reset.
+top units, so the ``rst_n`` pin of the tile is a synchronous reset. The tile
+registers its ``rst_n`` pin once in a plain flop, and its logic enters reset
+one cycle after ``rst_n`` falls at the pin and leaves it one cycle after
+``rst_n`` rises. Every other flop uses synchronous reset, because the kit's
+scan flops have no reset pin. Data registers of flits have no reset.
 
 7.3 Reset of each domain alone
 ------------------------------
@@ -383,12 +401,15 @@ Reset                          Effect
                                counters read 0 and every ``loc<r>_out_ready`` falls in the cycle
                                the units enter reset. STATUS.fabric_active falls two to three pclk
                                cycles later, a waiting command completes or ends with an error,
-                               and commands are refused until the fabric is out of reset. Tile credit counters
-                               toward neighbours restart at FIFO_DEPTH.
+                               and commands are refused until the fabric is out of reset. Tile
+                               credit counters toward neighbours restart at FIFO_DEPTH. The count
+                               mode returns to flits, so STATUS.count_heads reads 0.
 ``presetn`` alone              The APB block is reset and answers with ``apb_pready``,
-                               ``apb_pslverr`` and ``apb_prdata`` at 0. The fabric and the counters
-                               keep running. A command in progress is carried out at most once and
-                               its result is lost.
+                               ``apb_pslverr`` and ``apb_prdata`` at 0. The fabric, the counters
+                               and the count mode keep running. A command in progress is carried
+                               out at most once and its result is lost. An access whose setup
+                               phase falls while the block is still in reset is taken in its
+                               access phase and completes.
 Cluster r (ready low)          Unit r closes the cluster's open packets, drops packets for the
                                cluster with their credits returned, and stops advertising credits.
                                The rest of the fabric is not disturbed.
@@ -404,7 +425,8 @@ Reset                  Minimum low time             Reason
 ``rst_n``              32 ns (44 clk cycles)        fabric_active must stay low for 3 pclk periods to pass the
                                                     two-flop synchronizer in the pclk domain, which is what
                                                     aborts a pending command. 44 clk cycles also clear the
-                                                    synchronizer, the fan-out stage and the 4-stage pipeline.
+                                                    synchronizer, the fan-out stage, the tile's reset
+                                                    register and the 4-stage pipeline.
 ``presetn``            30 ns (3 pclk periods)       the clk side must see the request fall, through two
                                                     synchronizer stages and one cycle, and drop its
                                                     acknowledge, and the pclk synchronizer of the
@@ -420,17 +442,20 @@ Reset                  Minimum low time             Reason
 The design has full scan in two clock domains. The flow swaps every flop for
 its scan twin after the floorplan and stitches the chains by location after
 the first global placement. No chain crosses a clock domain. The chains are
-listed in the following table, with lengths estimated from the flop counts.
+listed in the following table with the lengths that the scan shift check
+traced on the placed netlists of tile run 03 and fabric run 03.
 
-=====================  ===========  ========================================  =====================
-Chain (top ports)      Clock        Content                                   Length (estimate)
-=====================  ===========  ========================================  =====================
-4r + c, r 0-7, c 0-3   ``clk``      chain c of tile r, wired through the top  about 2,500
-32 to 35               ``clk``      the top's own clk-domain flops            about 1,700
-36                     ``pclk``     the APB block                             about 100
-=====================  ===========  ========================================  =====================
+=====================  ===========  ========================================  ================
+Chain (top ports)      Clock        Content                                   Flops
+=====================  ===========  ========================================  ================
+4r + c, r 0-7, c 0-3   ``clk``      chain c of tile r, wired through the top  3,159 or 3,160
+32 to 35               ``clk``      the top's own clk-domain flops            1,792 each
+36                     ``pclk``     the APB block                             100
+=====================  ===========  ========================================  ================
 
-The longest chain takes about 25 us to load at 100 MHz (estimate).
+The longest chain takes 31.6 us to load at 100 MHz. The top's own chains
+were traced before the pipelined counter bank of section 8.2 added about 800
+flops, so chains 32 to 35 are now about 200 flops longer (estimate).
 
 8. Fabric top
 =============
@@ -535,24 +560,30 @@ errors are given in the Chartreuse-NOC interface, section 5.
 -------------
 
 The tile is near-square and sized for 62% starting utilization of the
-scan-inserted netlist. Its derivation is listed in the following table. The
-cell mix is an estimate until the first synthesis run is recorded.
+scan-inserted netlist. The floorplan stage sizes the core from the netlist it
+reads. The plan and the figures of the runs are listed in the following
+table.
 
-==========================================  ===========================================
-Item                                        Value
-==========================================  ===========================================
-ASAP7 site                                  0.054 x 0.27 um (0.01458 um2)
-Flops at FIFO_DEPTH 4 (estimate)            about 9,900, as SDFHx1 (0.3645 um2)
-Other cells (estimate)                      about 30,100 at 0.105 um2 average
-Cell area (estimate)                        about 6,770 um2, 0.17 um2 per instance
-Core area at 62%                            about 10,900 um2
-Core                                        387 rows, about 104.5 um square
-Die (core ring of 1.08 um, derived)         about 107 um square
-==========================================  ===========================================
+==========================================  ======================  ==============================
+Item                                        Plan (estimate)         Measured
+==========================================  ======================  ==============================
+Flops                                       about 9,900 at depth 4  12,639 at depth 5 (tile run 02)
+Synthesized cells                           n/a                     27,279 (tile run 02)
+Placed instances                            about 40,000            40,753 (tile run 06)
+Cell area                                   about 6,770 um2         7,403 um2 (tile run 06)
+Starting utilization                        62%                     61.84% (tile run 03)
+Die                                         about 107 um square     102.6 x 102.6 um (tile run 03)
+Utilization of the routed tile              n/a                     73.9% (tile run 06)
+SLVT share of placed cells                  at most 32%             16.2% (tile run 03)
+==========================================  ======================  ==============================
 
-The tile floorplan script sizes the core from the netlist it reads, so the
-final size comes from that run. The fabric outline is recomputed from the
-tile abstract.
+The core is 100.44 um square, so that the scan-inserted netlist (about
+6,240 um2 of cells) fills it to 62%, and a ring of 1.08 um (four rows) around
+it gives the 102.6 um die (derived). The die is smaller than planned because
+that netlist holds 27,279 cells, and the clock tree and repair come later.
+Hold repair then added most of the cells between placement and the routed
+tile, chiefly on the scan hops (tile run 04). The fabric outline is computed
+from the tile abstract.
 
 9.2 Outline, channels, margins and strip
 ----------------------------------------
@@ -759,12 +790,15 @@ The tile grid has M1 and M2 rails under every row and M5 and M6 straps at a
 on the tile's centre lines and VSS straps lie half a pitch between them, so a
 mirrored copy keeps the same strap positions. The top adds M1 and M2 rails in
 its own rows, M7 straps, and M8 and M9 meshes aligned to the bumps. The M7
-straps repeat with the tile pitch and are placed symmetric about each tile
-column's centre line, so they cross the M6 pins of every copy at the same
-points whatever its mirroring. M8 and M9 carry power only.
+straps repeat nine times per tile pitch, every 12.732 um with the 102.6 um
+tile, with a VDD strap on each tile column's centre line and VSS half a pitch
+away. They therefore cross the M6 pins of every copy at the same points
+whatever its mirroring, 133 for VDD and 144 for VSS per tile. M8 and M9 carry
+power only.
 
 Supply bumps are VDD and VSS alternating at a 50 um pitch over the whole
-outline, about 45 bumps on a 355 um outline less the notch (derived). Each
+outline, 45 bumps (23 VDD and 22 VSS) on the outline of section 9.2 less
+the notch. Each
 bump is a feed point on its M9 footprint. The tile's own IR analysis is fed
 only where the top's M7 straps cross its M6 pins, so the drop along M6
 between those points is counted in the tile.
@@ -788,7 +822,20 @@ At 1.25 x virus      3.0        21.0
 
 The tile's power comes from the router bench's workload run, which replays
 the fabric virus as one tile sees it, and a project script gives each tile
-copy's drop from its own activity in the fabric virus run. Straps added over
+copy's drop from its own activity in the fabric virus run. The measured
+drops are listed in the following table. Neither the top's drop nor the
+per-copy drops have been measured yet, because the top is not routed.
+
+==================================================  ============  ============  ==============
+Analysis (tile run 06, 25.2 mW)                     VDD (mV)      VSS (mV)      Worst (%)
+==================================================  ============  ============  ==============
+Tile fed along its whole M6 pins                    3.44          3.93          0.56
+Tile fed at the M7 crossings only                   4.09          4.78          0.683
+==================================================  ============  ============  ==============
+
+Only the second analysis follows the rule of section 10.1, and it is within
+the tile's 0.7% by 0.017 points. Its worst points lie outside the last M6
+strap, where current runs along the M1 and M2 rails (tile run 06). Straps added over
 the crossbar and FIFOs compete for the M5 and M6 tracks the crossbar needs,
 so hot-spot fixes are judged against routing congestion and clock-buffer
 clustering.
@@ -817,6 +864,12 @@ SDFHx1 setup, SS (estimate)                       35 to 45 ps
 Left for logic and wire (estimate)                about 550 ps
 ================================================  ====================================
 
+The routed tile meets the period in sign-off with +27.4 ps of setup slack at
+SS and +9.4 ps of hold slack at FF, and shift mode with +7.02 ns (tile run
+06). The top, after its clock tree and with placement parasitics, has
++1.3 ps of setup slack at SS and +10.0 ps of hold slack at FF (fabric run
+05). The top has not been routed, so no extracted figure of it exists.
+
 11.2 Port budgets
 -----------------
 
@@ -825,19 +878,52 @@ sides, and the top adds only wire and, on stretched links, a station. The rule
 is therefore that each tile keeps 35% of the period less setup uncertainty for
 its own pin-to-register or register-to-pin segment, and the outside gets 65%.
 Every ring and local input and output of the tile, and its ``rst_n`` (driven
-from the fan-out register beside it) and straps, has a maximum delay of
+from the fan-out register beside it), has a maximum delay of
 0.65 x 718.7 = 467 ps and a minimum of 0, against the mean clock arrival at
 the tile's registers. That leaves 252 ps inside the tile and
 718.7 - 2 x 252 = 215 ps for the top's wire between two tiles, or between a
 tile and a station. The longest such segment is half of link 6-7, about
-190 um with the site table of section 9.3 (derived).
+310 um along its route (section 9.4), which is cut by corner buffers.
+
+The straps are tie cells in the top and never change while the clock runs.
+They have a maximum input delay of 150 ps (a tie cell and its channel wire),
+so the logic that loads the route table stays timed without an exception.
+At the link budget of 467 ps the strap paths were the worst of an early
+synthesis, 139 ps late (tile run 02).
 
 At the fabric pins the local ports have 300 ps input and output delay against
 the mean clock arrival at the local-port registers, and the APB ports 4.5 ns
 of the 10 ns ``pclk`` period. Registers on port paths must have clock
 arrivals within 30 ps of the mean.
 
-11.3 Crossings and exceptions
+11.3 Clock trees
+----------------
+
+The tile's tree runs from a BUFx16f root through a trunk to LVT leaf buffers
+of at most 24 sinks within 24 um, and is built to a clock-path slew of 60 ps
+at SS. The trunk nets have double spacing. Double width is not used, because
+the kit's M4 to M6 width tables have no entry at twice the least width. The
+top's tree balances the tiles' clock pins, whose insertion delay the tile
+views give, against the top's own registers. The measured figures are
+listed in the following table.
+
+=============================================  ================  ===============================
+Figure                                         Value             Run
+=============================================  ================  ===============================
+Tile clock buffers                             831               tile run 04
+Tile latency at SS                             206 ps            tile run 06
+Tile skew                                      13.6 ps           tile run 06
+Tile skew at port registers (limit 30 ps)      6.7 ps            tile run 06
+Tile clock-pin slew at TT                      30.9 ps           tile run 06
+Tile clock-pin insertion in the views, SS      174 to 258 ps     fabric run 05
+Top clock pins over the tree's 60 ps slew      3,093             fabric run 05
+=============================================  ================  ===============================
+
+The constraints set no clock-path transition limit, so the 60 ps is a target
+of the tree builder and not a limit that sign-off checks. The pins of the top
+that exceed it are nearly all flit counter registers behind their clock
+gates, and they are an open item of the top's tree.
+11.4 Crossings and exceptions
 -----------------------------
 
 Every bit that crosses between ``clk`` and ``pclk`` passes a two-flop
@@ -854,6 +940,47 @@ used, and every exception in the constraints carries its reason.
 
 The link protocol (credits, VC allocation and its races, escape fallback,
 injection on every VC, deadlock freedom and one-sided resets) is modelled in
-Murphi in a message model and a pipeline model of one router. No model run
-is recorded in this version of the specification, so no finding of the
-models is included yet.
+Murphi in a message model and a pipeline model of one router. The message
+model moves flits and credits between the four routers of one X ring and
+through one local port whose cluster resets once. The pipeline model runs
+one router's route computation and allocation cycle by cycle. Both run at
+FIFO_DEPTH 2 with 2-flit packets. The runs are listed in the following
+table.
+
+==============  ====================================  ==========  ==========
+Run             Content                               States      Result
+==============  ====================================  ==========  ==========
+``link_ring``   X ring, dateline, one packet per      7,257,105   no error
+                cluster to x + 2
+``link_port``   X ring with the local port of one     1,911,591   no error
+                router and its resetting cluster
+``pipe``        one router, three input VCs, three    233,832     no error
+                output VCs
+==============  ====================================  ==========  ==========
+
+No counterexample was found in the design itself. Every planted fault stops
+its run except the dateline fault of design review item R2. With the X tie
+rule of section 3.2 four packets, one per cluster, cannot close a VC 1 cycle
+in one direction, and a run large enough to close it did not fit the
+five-minute limit of a model run. The fabric bench's ``r2`` run is the check
+of the escape class at injection, and the model miss stays listed.
+
+The models fixed the following points, which the RTL and this specification
+follow:
+
+* The local-port unit reclaims the credits it has advertised to a cluster
+  when the cluster's ready falls (section 6).
+* A flit dropped after the cluster's ready rises returns its credit at once
+  (section 6).
+* A cluster holds its ready low for at least 4 cycles, the round trip of the
+  stale window (section 7.3).
+* A packet that arrived on an escape VC ejects on its class VC (section 3.4).
+* A failed VC request overrides the route computed in the same cycle, so the
+  next request is the escape VC (section 3.4).
+* The credit can be sent with the grant, because the granted entry is read
+  in the next cycle (section 4.1).
+
+The models leave out the Y rings, the fabric reset, latency on ring links,
+fairness of the arbiters and the congestion figures, for which a free choice
+stands. The Murphi models of the link protocol, sections 4 and 5, give each
+point with its counterexample and bench test.

@@ -49,7 +49,7 @@ step "own check cases" make tile-check-cases fabric-check-cases route-gate-case 
 
 # Fabric flow at full size, as far as it goes
 step "fabric flow" make fabric-place
-step "fabric floorplan targets" make fabric-check-floorplan fabric-vt-share
+step "fabric floorplan targets" make fabric-check-floorplan fabric-vt-share fabric-bumps
 step "fabric early" signoff run signoff/cnoc_fabric.toml --early build/cnoc_fabric/3_place.def --out "$out/fabric_early"
 step "fabric equivalence" make fabric-equiv
 
