@@ -69,8 +69,8 @@
       "+test=resets",
       "+test=cluster_reset",
       "+test=congestion",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=1 +cycles=2500",
+      "+test=random +seed=2 +cycles=2500"
     ],
     "timescale": "1ns/1ps"
   },

@@ -31,14 +31,6 @@ step() {
   grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF " "$log" | tail -n 40 || true
 }
 
-# Function checks run beside the flows; their verdicts are read at the end
-signoff run signoff/cnoc_tile.toml --only lock,design,bench,mutants --out "$out/tile_function" \
-  > "$out/tile_function.log" 2>&1 &
-tile_function=$!
-signoff run signoff/cnoc_fabric.toml --only lock,design,bench,mutants --out "$out/fabric_function" \
-  > "$out/fabric_function.log" 2>&1 &
-fabric_function=$!
-
 # Tile flow at full size, through detailed routing
 step "tile flow" make tile-final tile-abstract
 step "tile route gate" make tile-route-gate
@@ -53,11 +45,10 @@ step "fabric floorplan targets" make fabric-check-floorplan fabric-vt-share fabr
 step "fabric early" signoff run signoff/cnoc_fabric.toml --early build/cnoc_fabric/3_place.def --out "$out/fabric_early"
 step "fabric equivalence" make fabric-equiv
 
-# Verdicts of the function checks
-step "tile function" wait "$tile_function"
-cat "$out/tile_function.log" | grep -E "^(PASS|FAIL|OPEN) |^SIGNOFF " || true
-step "fabric function" wait "$fabric_function"
-cat "$out/fabric_function.log" | grep -E "^(PASS|FAIL|OPEN) |^SIGNOFF " || true
+# Function: RTL, benches, mutants; after the flows, so the benches run on an
+# idle machine and keep to their time
+step "tile function" signoff run signoff/cnoc_tile.toml --only lock,design,bench,mutants --out "$out/tile_function"
+step "fabric function" signoff run signoff/cnoc_fabric.toml --only lock,design,bench,mutants --out "$out/fabric_function"
 
 echo
 if [ "$failed" -gt 0 ]; then

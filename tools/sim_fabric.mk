@@ -19,7 +19,7 @@ SIMF_MODELS     := tb/models/cnoc_cell_models.sv
 SIMF_SOURCES    := $(SIMF_RTL) $(SIMF_MODELS) $(SIMF_BENCH)
 
 SIMF_RUNS       := test=workload test=zero_load test=r2 test=apb test=resets \
-                   test=cluster_reset test=congestion test=random,seed=1 test=random,seed=2
+                   test=cluster_reset test=congestion test=random,seed=1,cycles=2500 test=random,seed=2,cycles=2500
 
 # Poppy starts the design from random flop contents in this run
 SIMF_POPPY_RANDOM := test=resets

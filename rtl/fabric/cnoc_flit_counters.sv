@@ -51,7 +51,6 @@ module cnoc_flit_counters
   // Check enable
   // ---------------------------------------------------------------------------
 
-`ifndef SYNTHESIS
   // Checks start after the first reset, so a random power-up state is not
   // reported as a fault. The enable is sampled with the clock, because a
   // disable condition would see the values after the edge.
@@ -70,7 +69,6 @@ module cnoc_flit_counters
   logic checking;
 
   assign checking = checks_on & (rst_n === 1'b1);
-`endif
 
   // ---------------------------------------------------------------------------
   // Channel taps

@@ -36,6 +36,16 @@ module cnoc_apb_driver
   bit          result_aborted;
   int          result_waits;
 
+  // Second transfer of a back-to-back pair, whose setup phase follows the
+  // first transfer's last access cycle with no idle cycle between them
+  bit          chained;
+  bit          chain_write;
+  logic [11:0] chain_address;
+  logic [31:0] chain_data;
+  logic [31:0] first_data;
+  bit          first_error;
+  int          first_waits;
+
   bit          reset_seen;
   int          low_edges;
 
@@ -44,6 +54,7 @@ module cnoc_apb_driver
     garbage     = 0;
     rng         = 32'h2468_ACE1;
     request     = 0;
+    chained     = 0;
     done        = 0;
     reset_seen  = 0;
     low_edges   = 0;
@@ -73,6 +84,7 @@ module cnoc_apb_driver
       if (phase != PHASE_IDLE || request) begin
         result_aborted = 1;
         request        = 0;
+        chained        = 0;
         phase          = PHASE_IDLE;
         done           = 1;
       end
@@ -103,10 +115,24 @@ module cnoc_apb_driver
             if ($isunknown({apb_prdata, apb_pslverr})) begin
               fail($sformatf("APB: unknown read data or error at 0x%03h", request_address));
             end
-            apb_psel    <= 0;
-            apb_penable <= 0;
-            phase       = PHASE_IDLE;
-            done        = 1;
+            if (chained) begin
+              chained         = 0;
+              first_data      = result_data;
+              first_error     = result_error;
+              first_waits     = result_waits;
+              request_address = chain_address;
+              apb_penable     <= 0;
+              apb_pwrite      <= chain_write;
+              apb_paddr       <= chain_address;
+              apb_pwdata      <= chain_write ? chain_data : 32'hDEAD_BEEF;
+              result_waits    = 0;
+              phase           = PHASE_SETUP;
+            end else begin
+              apb_psel    <= 0;
+              apb_penable <= 0;
+              phase       = PHASE_IDLE;
+              done        = 1;
+            end
           end else begin
             result_waits++;
             if (result_waits > WAIT_LIMIT) begin
@@ -146,6 +172,23 @@ module cnoc_apb_driver
     slverr  = result_error;
     waits   = result_waits;
     aborted = result_aborted;
+  endtask
+
+  // Two writes back to back. The first one's results come back in the
+  // first_* variables, the second one's as for access().
+  task automatic write_pair(input logic [11:0] address, input logic [31:0] wdata,
+                            input logic [11:0] second_address, input logic [31:0] second_wdata,
+                            output bit slverr, output int waits, output bit second_slverr,
+                            output int second_waits, output bit aborted);
+    logic [31:0] rdata;
+    chain_write   = 1;
+    chain_address = second_address;
+    chain_data    = second_wdata;
+    chained       = 1;
+    access(1, address, wdata, rdata, second_slverr, second_waits, aborted);
+    chained = 0;
+    slverr  = first_error;
+    waits   = first_waits;
   endtask
 
   task automatic read(input logic [11:0] address, output logic [31:0] rdata, output bit slverr);

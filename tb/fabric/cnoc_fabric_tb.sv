@@ -873,6 +873,32 @@ module cnoc_fabric_tb;
                      second, flits_sent[2]));
     end
 
+    // Two commands back to back, the second setup phase right after the
+    // first transfer, each within 4 to 6 wait states
+    begin
+      bit slverr_second;
+      int waits_first;
+      int waits_second;
+      bit aborted;
+      u_apb.write_pair(ADDR_COMMAND, command_word(OP_SNAPSHOT, 42, 0), ADDR_COMMAND,
+                       command_word(OP_SNAPSHOT, 19, 0), slverr, waits_first, slverr_second,
+                       waits_second, aborted);
+      if (aborted || slverr || slverr_second) begin
+        fail("back-to-back commands ended with an error");
+      end else if (waits_first < 4 || waits_first > 6
+                   || waits_second < 4 || waits_second > 6) begin
+        fail($sformatf("back-to-back commands took %0d and %0d wait states", waits_first,
+                       waits_second));
+      end
+      note($sformatf("back-to-back commands took %0d and %0d wait states", waits_first,
+                     waits_second));
+      read_snapshot(value);
+      if (value != flits_received[3]) begin
+        fail($sformatf("counter 19 after back-to-back commands reads %0d, bench counted %0d",
+                       value, flits_received[3]));
+      end
+    end
+
     // Clear at rest
     counter_op(OP_CLEAR, 47, value);
     expect_counter(47, 0, "counter 47 after clear");
@@ -1194,6 +1220,23 @@ module cnoc_fabric_tb;
                      "rst_n during a command");
     end
     check_credits_home("resets");
+
+    // With test_mode high the fabric reset synchronizer holds its output
+    // released, so rst_n low must not reach the local ports
+    test_mode = 1;
+    wait_cycles(4);
+    rst_n = 0;
+    wait_cycles(60);
+    if (!all_ready_high()) begin
+      fail("fabric ready fell during rst_n with test_mode high");
+    end
+    rst_n = 1;
+    wait_cycles(4);
+    test_mode = 0;
+    wait_cycles(20);
+    if (!all_ready_high()) begin
+      fail("fabric ready fell after test_mode returned to 0");
+    end
   endtask
 
   // ==========================================================================
@@ -1431,11 +1474,53 @@ module cnoc_fabric_tb;
     end
   endtask
 
+  // Lone heads for the router across are Y ties at rest, and the ties of one
+  // router alternate between its two Y ports whatever the local VC
+  task automatic tie_alternation(int r);
+    longint earlier [2];
+    longint later [2];
+    longint latency;
+    longint gap;
+    int     ports [2];
+    int     taken;
+    int     previous;
+    ports[0] = port_with_role(r, 2);
+    ports[1] = port_with_role(r, 3);
+    for (int side = 0; side < 2; side++) begin
+      counter_op(OP_SNAPSHOT, 5 * r + ports[side], earlier[side]);
+    end
+    previous = -1;
+    for (int index = 0; index < 4; index++) begin
+      send_alone(r, router_id(router_x(r), 1 - router_y(r)), index % 3, 1, latency, gap);
+      for (int side = 0; side < 2; side++) begin
+        counter_op(OP_SNAPSHOT, 5 * r + ports[side], later[side]);
+      end
+      taken = -1;
+      for (int side = 0; side < 2; side++) begin
+        if (later[side] - earlier[side] == 1 && later[1 - side] == earlier[1 - side]) begin
+          taken = side;
+        end
+      end
+      if (taken < 0) begin
+        fail($sformatf("Y tie %0d at router %0d: Y ports counted %0d and %0d flits", index, r,
+                       later[0] - earlier[0], later[1] - earlier[1]));
+      end else if (taken == previous) begin
+        fail($sformatf("Y tie %0d at router %0d (local VC %0d) took the same Y port again",
+                       index, r, index % 3));
+      end
+      previous = taken;
+      earlier  = later;
+    end
+  endtask
+
   task automatic run_congestion();
     buffer_depth[1] = 1;
     startup();
     for (int r = 0; r < 8; r++) begin
       traffic_mode[r] = TRAFFIC_QUEUE;
+    end
+    for (int r = 0; r < 8; r++) begin
+      tie_alternation(r);
     end
     probe_route(0, 5, 0, "at rest");
 

@@ -627,13 +627,308 @@ package cnoc_tile_bench_pkg;
       run(12);
     endtask
 
+    function int across_router();
+      return router_id(int'(straps.node_x), 1 - int'(straps.node_y));
+    endfunction
+
+    // Expected direction of the next Y tie
+    function int next_tie_dir();
+      return y_last_tie < 0 ? DIR_YPLUS : opposite_dir(y_last_tie);
+    endfunction
+
+    // ========================================================================
+    // Y tie toggle
+    // ========================================================================
+
+    // A grant that is not a Y tie, from every input VC in turn, between two
+    // ties. A single grant is used because two spurious flips would cancel.
+    task toggle_sweep();
+      int dest;
+      for (int in_port = 0; in_port < 5; in_port++) begin
+        for (int vc = 0; vc < 3; vc++) begin
+          dest = -1;
+          for (int candidate = 0; candidate < NUM_ROUTERS; candidate++) begin
+            if (dest < 0 && candidate != across_router()
+                && legal_arrival(straps, in_port, vc, candidate)) begin
+              dest = candidate;
+            end
+          end
+          if (dest >= 0) begin
+            lone_case(PORT_LOCAL, 0, across_router(), 1, "toggle_sweep tie");
+            lone_case(in_port, vc, dest, 1, $sformatf("toggle_sweep port %0d VC %0d", in_port,
+                                                      vc));
+          end
+        end
+      end
+      lone_case(PORT_LOCAL, 0, across_router(), 1, "toggle_sweep tie");
+    endtask
+
+    // Both adaptive Y VCs are held, so every head for the router across takes
+    // the escape Y tie. The first holder is itself a tie. The second one finds
+    // a single adaptive Y VC free, which is no tie and must not flip the toggle.
+    task escape_tie_sweep(int first_port, int first_vc, int second_port, int second_vc,
+                          output int holder_dir);
+      cnoc_packet hold_first;
+      cnoc_packet hold_second;
+      cnoc_packet heads [$];
+      int         dest;
+      int         first_dir;
+      int         second_dir;
+      dest        = across_router();
+      holder_dir  = next_tie_dir();
+      hold_first  = send(first_port, first_vc, dest, 4);
+      source[first_port].pause_after[first_vc] = 1;
+      run(8);
+      hold_second = send(second_port, second_vc, dest, 4);
+      source[second_port].pause_after[second_vc] = 1;
+      run(8);
+
+      for (int in_port = 0; in_port < 5; in_port++) begin
+        for (int vc = 0; vc < 3; vc++) begin
+          if (legal_arrival(straps, in_port, vc, dest)
+              && !(vc == first_vc && in_port == first_port)
+              && !(vc == second_vc && in_port == second_port)) begin
+            clear_logs();
+            heads.push_back(send(in_port, vc, dest, 1));
+            run(10);
+          end
+        end
+      end
+      source[first_port].pause_after[first_vc]   = -1;
+      source[second_port].pause_after[second_vc] = -1;
+      drain(80, "escape_tie_sweep");
+
+      check_lone(hold_first, -1, 2, 1'b1, -1, "escape_tie_sweep first holder");
+      first_dir  = dir_of_port(straps, hold_first.out_channel);
+      second_dir = dir_of_port(straps, hold_second.out_channel);
+      if (!is_y_dir(first_dir) || second_dir != opposite_dir(first_dir)
+          || hold_second.out_vc != 2) begin
+        bench_error($sformatf("escape_tie_sweep: holders left on directions %0d and %0d, VC %0d",
+                              first_dir, second_dir, hold_second.out_vc));
+      end
+      foreach (heads[index]) begin
+        check_lone(heads[index], -1, escape_class(heads[index].source == PORT_LOCAL,
+                                                  heads[index].source_vc),
+                   1'b1, 4, $sformatf("escape_tie_sweep port %0d VC %0d", heads[index].source,
+                                      heads[index].source_vc));
+      end
+    endtask
+
+    // Each holder pair twice, so that the second holder finds Y+ taken once
+    // and Y- taken once. The local holders let the X inputs' VC 2 take part.
+    task escape_tie_rounds();
+      int first_dir;
+      int second_dir;
+      int first_port;
+      int first_vc;
+      int second_port;
+      int second_vc;
+      for (int pair = 0; pair < 3; pair++) begin
+        first_port  = pair == 2 ? PORT_LOCAL : port_for(pair == 0 ? DIR_XMINUS : DIR_XPLUS);
+        second_port = pair == 2 ? PORT_LOCAL : port_for(pair == 0 ? DIR_XPLUS : DIR_XMINUS);
+        first_vc    = pair == 2 ? 1 : 2;
+        second_vc   = 2;
+        escape_tie_sweep(first_port, first_vc, second_port, second_vc, first_dir);
+        if (next_tie_dir() == first_dir) begin
+          lone_case(PORT_LOCAL, 0, across_router(), 1, "escape_tie_rounds tie");
+        end
+        escape_tie_sweep(first_port, first_vc, second_port, second_vc, second_dir);
+        if (first_dir == second_dir) begin
+          bench_error("escape_tie_rounds: both rounds held the same Y port first");
+        end
+      end
+    endtask
+
+    // The adaptive VC of one X output is held, so every other input VC with
+    // a head for the neighbour in that direction asks for an escape VC, one
+    // after the other in the order of the allocator's inputs
+    task escape_sweep(int dir, int holder_port, int holder_vc);
+      cnoc_packet holder;
+      cnoc_packet head;
+      int         node_x;
+      int         dest;
+      int         expect_vc;
+      string      what;
+      node_x = int'(straps.node_x);
+      dest   = router_id((node_x + (dir == DIR_XPLUS ? 1 : 3)) % 4, int'(straps.node_y));
+
+      // A ring holder is used only where its arrival is legal. The local
+      // holder always is, so every direction is swept at least once.
+      if (!legal_arrival(straps, holder_port, holder_vc, dest)) begin
+        return;
+      end
+      holder = send(holder_port, holder_vc, dest, 4);
+      source[holder_port].pause_after[holder_vc] = 1;
+      run(8);
+      for (int in_port = 0; in_port < 5; in_port++) begin
+        for (int vc = 0; vc < 3; vc++) begin
+          if (!(in_port == holder_port && vc == holder_vc)
+              && legal_arrival(straps, in_port, vc, dest)) begin
+            what      = $sformatf("escape_sweep direction %0d port %0d VC %0d", dir, in_port, vc);
+            expect_vc = escape_vc(escape_class(in_port == PORT_LOCAL, vc), node_x, dir);
+            clear_logs();
+            head = send(in_port, vc, dest, 1);
+            run(12);
+            check_lone(head, dir, expect_vc, 1'b0, 4, what);
+          end
+        end
+      end
+      source[holder_port].pause_after[holder_vc] = -1;
+      drain(60, "escape_sweep");
+      check_lone(holder, dir, 2, 1'b0, -1, "escape_sweep holder");
+    endtask
+
+    task escape_sweeps();
+      escape_sweep(DIR_XPLUS, PORT_LOCAL, 1);
+      escape_sweep(DIR_XPLUS, port_for(DIR_XMINUS), 2);
+      escape_sweep(DIR_XMINUS, PORT_LOCAL, 1);
+      escape_sweep(DIR_XMINUS, port_for(DIR_XPLUS), 2);
+    endtask
+
+    // ========================================================================
+    // Credits and output priority
+    // ========================================================================
+
+    // With every buffer downstream stalled, no output VC sends past its
+    // credits. Body flits of held packets and heads both have to stop.
+    task credit_stop();
+      for (int in_port = 0; in_port < 5; in_port++) begin
+        for (int vc = 0; vc < 3; vc++) begin
+          for (int dest = 0; dest < NUM_ROUTERS; dest++) begin
+            if (legal_arrival(straps, in_port, vc, dest)) begin
+              for (int index = 0; index < 5; index++) begin
+                sink[index].stall = 1'b1;
+              end
+              for (int index = 0; index < 4; index++) begin
+                void'(send(in_port, vc, dest, 4));
+              end
+              run(30);
+              for (int index = 0; index < 5; index++) begin
+                sink[index].stall = 1'b0;
+              end
+              drain(200, $sformatf("credit_stop port %0d VC %0d dest %0d", in_port, vc, dest));
+            end
+          end
+        end
+      end
+    endtask
+
+    // A packet that holds its output VC keeps the output against a
+    // speculative head that asks for it in the same cycle
+    task held_priority();
+      cnoc_packet holder;
+      cnoc_packet head;
+      int         node_x;
+      int         dest;
+      int         out_dir;
+      int         gap;
+      string      what;
+      node_x = int'(straps.node_x);
+      for (int held_port = 0; held_port < 5; held_port++) begin
+        dest = -1;
+        for (int candidate = 0; candidate < NUM_ROUTERS; candidate++) begin
+          if (dest < 0 && legal_arrival(straps, held_port, 1, candidate)
+              && !y_distance(int'(straps.node_y), candidate)
+              && (x_distance(node_x, candidate) == 1 || x_distance(node_x, candidate) == 3)) begin
+            dest = candidate;
+          end
+        end
+        if (dest < 0) begin
+          continue;
+        end
+        out_dir = x_distance(node_x, dest) == 1 ? DIR_XPLUS : DIR_XMINUS;
+        for (int head_port = 0; head_port < 5; head_port++) begin
+          if (head_port == held_port || head_port == port_for(out_dir)
+              || !legal_arrival(straps, head_port, 0, dest)) begin
+            continue;
+          end
+          what   = $sformatf("held_priority ports %0d and %0d", held_port, head_port);
+          holder = send(held_port, 1, dest, 4);
+          while (holder.data.size() == 0) begin
+            tick();
+          end
+          head = send(head_port, 0, dest, 1);
+          drain(60, what);
+          gap = int'(head.sent_cycle - holder.sent_cycle);
+          if (gap < 1 || gap > 3) begin
+            bench_error($sformatf("%s: head sent %0d cycles after the holder", what, gap));
+          end else if (head.head_cycle - head.sent_cycle < 5) begin
+            bench_error($sformatf("%s: speculative head took the output from held flits", what));
+          end
+          check_lone(holder, out_dir, -1, 1'b0, -1, what);
+        end
+      end
+    endtask
+
+    // Two inputs that keep flits ready for one output share it evenly under
+    // round-robin switch allocation. Each input streams on one VC that maps
+    // to its own output VC (escape VC 0 or 1 straight through, VC 2 from the
+    // local port), so VC allocation never decides between them.
+    task switch_fairness(int out_dir);
+      int  out_port;
+      int  through;
+      int  dest;
+      int  counts [5];
+      int  total;
+      real share;
+      out_port = port_for(out_dir);
+      through  = port_for(opposite_dir(out_dir));
+      dest     = router_id((int'(straps.node_x) + (out_dir == DIR_XPLUS ? 1 : 3)) % 4,
+                           int'(straps.node_y));
+      flows_clear();
+      flow_length = 4;
+      if (!legal_arrival(straps, through, 0, dest)
+          && !legal_arrival(straps, through, 1, dest)) begin
+        bench_error($sformatf("switch_fairness: no escape arrival straight through to %0d", dest));
+        return;
+      end
+      flow_add(through, legal_arrival(straps, through, 0, dest) ? 0 : 1, dest);
+      flow_add(PORT_LOCAL, 2, dest);
+      run_flows(100);
+      sink[out_port].clear_log();
+      sink[out_port].log_on = 1'b1;
+      run_flows(600);
+      sink[out_port].log_on = 1'b0;
+      counts = '{0, 0, 0, 0, 0};
+      foreach (sink[out_port].flit_log[index]) begin
+        counts[int'(sink[out_port].flit_log[index].data[42:40])]++;
+      end
+      flows_clear();
+      drain(400, "switch_fairness");
+      total = counts[through] + counts[PORT_LOCAL];
+      share = total == 0 ? 0.0 : real'(counts[through]) / real'(total);
+      note($sformatf("switch_fairness: direction %0d, %0d flits, %0.3f from port %0d", out_dir,
+                     total, share, through));
+      if (total < 540 || share < 0.4 || share > 0.6) begin
+        bench_error($sformatf("switch_fairness: direction %0d moved %0d flits, share %0.3f",
+                              out_dir, total, share));
+      end
+    endtask
+
+    task sweeps();
+      toggle_sweep();
+      escape_tie_rounds();
+      escape_sweeps();
+      held_priority();
+      credit_stop();
+    endtask
+
     task test_directed();
-      straps_t configs [4];
+      straps_t configs [9];
       configs[0] = make_straps(1, 0, DIR_YPLUS, DIR_YMINUS, DIR_XPLUS, DIR_XMINUS);
       configs[1] = make_straps(0, 1, DIR_YMINUS, DIR_YPLUS, DIR_XPLUS, DIR_XMINUS);
       configs[2] = make_straps(3, 0, DIR_YPLUS, DIR_YMINUS, DIR_XMINUS, DIR_XPLUS);
       configs[3] = make_straps(2, 1, DIR_XMINUS, DIR_YMINUS, DIR_XPLUS, DIR_YPLUS);
-      watchdog_cycles = 40000;
+
+      // Dateline on ring2 (X- at x = 0) and on ring3 (X+ at x = 3)
+      configs[4] = make_straps(0, 0, DIR_YPLUS, DIR_YMINUS, DIR_XMINUS, DIR_XPLUS);
+      configs[5] = make_straps(3, 1, DIR_XMINUS, DIR_YPLUS, DIR_YMINUS, DIR_XPLUS);
+
+      // X ports on ring1, the last one with its dateline on ring2 (X+ at x = 3)
+      configs[6] = make_straps(1, 1, DIR_YPLUS, DIR_XMINUS, DIR_XPLUS, DIR_YMINUS);
+      configs[7] = make_straps(2, 0, DIR_YMINUS, DIR_XPLUS, DIR_YPLUS, DIR_XMINUS);
+      configs[8] = make_straps(3, 0, DIR_YPLUS, DIR_XMINUS, DIR_XPLUS, DIR_YMINUS);
+      watchdog_cycles = 200000;
 
       foreach (configs[index]) begin
         configure(configs[index], 6, 8, 12);
@@ -646,26 +941,25 @@ package cnoc_tile_bench_pkg;
         x_tie_escape();
         fallback_held();
         fallback_credit();
+        sweeps();
 
         // Costs steer the adaptive choice
-        if (index == 0 || index == 2) begin
-          set_cong(port_for(DIR_XPLUS), 6, 0);
-          settle_cong();
-          all_lone_cases(1'b1, 1);
-          set_cong(port_for(DIR_XPLUS), 1, 9);
-          set_cong(port_for(DIR_XMINUS), 6, 2);
-          set_cong(port_for(DIR_YPLUS), 15, 3);
-          settle_cong();
-          all_lone_cases(1'b1, 1);
-          set_cong(port_for(DIR_XPLUS), 4, 0);
-          set_cong(port_for(DIR_XMINUS), 4, 0);
-          set_cong(port_for(DIR_YPLUS), 0, 2);
-          set_cong(port_for(DIR_YMINUS), 0, 1);
-          settle_cong();
-          all_lone_cases(1'b1, 1);
-          clear_cong();
-          settle_cong();
-        end
+        set_cong(port_for(DIR_XPLUS), 6, 0);
+        settle_cong();
+        all_lone_cases(1'b1, 1);
+        set_cong(port_for(DIR_XPLUS), 1, 9);
+        set_cong(port_for(DIR_XMINUS), 6, 2);
+        set_cong(port_for(DIR_YPLUS), 15, 3);
+        settle_cong();
+        all_lone_cases(1'b1, 1);
+        set_cong(port_for(DIR_XPLUS), 4, 0);
+        set_cong(port_for(DIR_XMINUS), 4, 0);
+        set_cong(port_for(DIR_YPLUS), 0, 2);
+        set_cong(port_for(DIR_YMINUS), 0, 1);
+        settle_cong();
+        all_lone_cases(1'b1, 1);
+        clear_cong();
+        settle_cong();
       end
       scoreboard.check_done();
       finish_run();
@@ -675,7 +969,8 @@ package cnoc_tile_bench_pkg;
     // Race for one adaptive VC
     // ========================================================================
 
-    task race_pair(int first_port, int second_port, int dir, int length);
+    task race_pair(int first_port, int second_port, int dir, int length,
+                   output int winner_port);
       cnoc_packet first;
       cnoc_packet second;
       cnoc_packet winner;
@@ -689,6 +984,7 @@ package cnoc_tile_bench_pkg;
       dest   = router_id(dir == DIR_XPLUS ? (node_x + 1) % 4 : (node_x + 3) % 4, node_y);
       what   = $sformatf("race ports %0d and %0d to direction %0d, %0d flits", first_port,
                          second_port, dir, length);
+      winner_port = -1;
       first  = send(first_port, first_port == PORT_LOCAL ? 0 : 2, dest, length);
       second = send(second_port, second_port == PORT_LOCAL ? 0 : 2, dest, length);
       drain(80, what);
@@ -707,6 +1003,7 @@ package cnoc_tile_bench_pkg;
                               first.out_vc, second.out_vc));
         return;
       end
+      winner_port = winner.source;
       check_lone(winner, dir, 2, 1'b0, -1, what);
       check_lone(loser, dir, escape_vc(0, node_x, dir), 1'b0, -1, what);
       if (winner.head_cycle - winner.sent_cycle > 5
@@ -723,18 +1020,71 @@ package cnoc_tile_bench_pkg;
       end
     endtask
 
+    // Two heads for the router across pick the same Y port by the toggle.
+    // Both grants, the winner's on VC 2 and the loser's escape, are Y ties,
+    // so the toggle ends where it started and the next tie takes the
+    // winner's port again.
+    task y_race_pair(int first_port, int second_port);
+      cnoc_packet first;
+      cnoc_packet second;
+      cnoc_packet winner;
+      cnoc_packet loser;
+      int         dest;
+      int         expect_dir;
+      string      what;
+      dest       = across_router();
+      expect_dir = next_tie_dir();
+      what       = $sformatf("Y race ports %0d and %0d", first_port, second_port);
+      first      = send(first_port, first_port == PORT_LOCAL ? 0 : 2, dest, 1);
+      second     = send(second_port, second_port == PORT_LOCAL ? 0 : 2, dest, 1);
+      drain(80, what);
+      if (first.sent_cycle != second.sent_cycle) begin
+        bench_error($sformatf("%s: heads not sent together", what));
+        return;
+      end
+      if (first.out_vc == 2 && second.out_vc != 2) begin
+        winner = first;
+        loser  = second;
+      end else if (second.out_vc == 2 && first.out_vc != 2) begin
+        winner = second;
+        loser  = first;
+      end else begin
+        bench_error($sformatf("%s: VCs %0d and %0d, expected one adaptive and one escape", what,
+                              first.out_vc, second.out_vc));
+        return;
+      end
+      if (dir_of_port(straps, winner.out_channel) != expect_dir) begin
+        bench_error($sformatf("%s: winner left on direction %0d, expected %0d", what,
+                              dir_of_port(straps, winner.out_channel), expect_dir));
+      end
+      if (!is_y_dir(dir_of_port(straps, loser.out_channel)) || loser.out_vc != 0
+          || loser.head_cycle <= winner.head_cycle) begin
+        bench_error($sformatf("%s: loser on direction %0d VC %0d in cycle %0d, winner in %0d",
+                              what, dir_of_port(straps, loser.out_channel), loser.out_vc,
+                              loser.head_cycle, winner.head_cycle));
+      end
+      y_last_tie = opposite_dir(expect_dir);
+      lone_case(PORT_LOCAL, 0, dest, 1, "Y race tie check");
+    endtask
+
     task test_race();
       straps_t configs [2];
       int      contenders [4];
       int      target;
+      int      first_winner;
+      int      second_winner;
       configs[0] = make_straps(1, 0, DIR_YPLUS, DIR_YMINUS, DIR_XPLUS, DIR_XMINUS);
       configs[1] = make_straps(3, 1, DIR_XMINUS, DIR_YPLUS, DIR_XPLUS, DIR_YMINUS);
-      watchdog_cycles = 20000;
+      watchdog_cycles = 40000;
       foreach (configs[index]) begin
         configure(configs[index], 6, 8, 12);
         clear_cong();
         reset_dut(44);
         run(4);
+
+        // The loser of the first race of a pair wins the second, because
+        // the arbiter of the output VC is round-robin. A lone Y tie after
+        // each pair shows that no escape fallback flipped the toggle.
         for (int side = 0; side < 2; side++) begin
           contenders[0] = PORT_LOCAL;
           contenders[1] = port_for(DIR_YPLUS);
@@ -743,11 +1093,32 @@ package cnoc_tile_bench_pkg;
           target        = side == 0 ? DIR_XPLUS : DIR_XMINUS;
           for (int first = 0; first < 4; first++) begin
             for (int second = first + 1; second < 4; second++) begin
-              race_pair(contenders[first], contenders[second], target, 1);
-              race_pair(contenders[first], contenders[second], target, 4);
+              race_pair(contenders[first], contenders[second], target, 1, first_winner);
+              race_pair(contenders[first], contenders[second], target, 4, second_winner);
+              if (first_winner >= 0 && first_winner == second_winner) begin
+                bench_error($sformatf("race ports %0d and %0d to direction %0d: port %0d won twice",
+                                      contenders[first], contenders[second], target,
+                                      first_winner));
+              end
+              lone_case(PORT_LOCAL, 0, across_router(), 1, "race tie check");
             end
           end
         end
+
+        // Races for an adaptive Y VC
+        contenders[0] = PORT_LOCAL;
+        contenders[1] = port_for(DIR_XMINUS);
+        contenders[2] = port_for(DIR_XPLUS);
+        for (int first = 0; first < 3; first++) begin
+          for (int second = first + 1; second < 3; second++) begin
+            y_race_pair(contenders[first], contenders[second]);
+            y_race_pair(contenders[first], contenders[second]);
+          end
+        end
+
+        // Escape routes at the X tie of the upstream router go X+ from even
+        // x, so only the X+ output has a straight-through escape flow here
+        switch_fairness(DIR_XPLUS);
       end
       scoreboard.check_done();
       finish_run();
