@@ -37,13 +37,15 @@ step "tile route gate" make tile-route-gate
 step "tile floorplan targets" make tile-check-floorplan tile-vt-share
 step "tile early" signoff run signoff/cnoc_tile.toml --early build/cnoc_tile/3_place.def --out "$out/tile_early"
 step "tile equivalence" make tile-equiv
-step "own check cases" make tile-check-cases fabric-check-cases route-gate-case tile-equiv-case
 
 # Fabric flow at full size, as far as it goes
 step "fabric flow" make fabric-place
 step "fabric floorplan targets" make fabric-check-floorplan fabric-vt-share fabric-bumps
 step "fabric early" signoff run signoff/cnoc_fabric.toml --early build/cnoc_fabric/3_place.def --out "$out/fabric_early"
 step "fabric equivalence" make fabric-equiv
+
+# Own checks shown failing on their bad inputs
+step "own check cases" make tile-check-cases fabric-check-cases route-gate-case tile-equiv-case
 
 # Function: RTL, benches, mutants; after the flows, so the benches run on an
 # idle machine and keep to their time
