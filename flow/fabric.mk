@@ -8,7 +8,7 @@ FABRIC_LOGS      := $(FABRIC_DIR)/logs
 FABRIC_REPORTS   := $(FABRIC_DIR)/reports
 FABRIC_SDC       := constraints/cnoc_fabric_func.sdc
 FABRIC_SDC_SHIFT := constraints/cnoc_fabric_shift.sdc
-FABRIC_THREADS   := $(if $(filter 1 2 3 4,$(THREADS)),$(THREADS),4)
+FABRIC_THREADS   := $(if $(filter 1 2 3 4 5 6,$(THREADS)),$(THREADS),6)
 FABRIC_PICTURE   := doc/images/cnoc_fabric_placed.png
 FABRIC_BUMPS     := signoff/cnoc_fabric.power.toml
 
@@ -155,14 +155,20 @@ fabric-cts: $(FABRIC_DIR)/4_cts.odb
 # Routing
 # ----------------------------------------------------------------------------
 
-FABRIC_ROUTE_INPUTS := $(FABRIC_DIR)/4_cts.def $(FABRIC_SDC) $(FABRIC_VIEWS) $(FABRIC_SETTINGS) flow/fabric/route.tcl
+FABRIC_ROUTE_INPUTS := $(FABRIC_DIR)/4_cts.def $(FABRIC_SDC) $(FABRIC_VIEWS) $(FABRIC_SETTINGS) flow/fabric/route.tcl \
+                       flow/fabric/tile_route_lef.py
+FABRIC_ROUTE_LEF    := $(FABRIC_DIR)/cnoc_tile_route.lef
+FABRIC_SLOT_SPACE   := 0.072
 
 $(FABRIC_DIR)/5_route.stamp: $(FABRIC_DIR)/4_cts.odb fabric-stamp-check
-	$(call FABRIC_STAMP,$@,$(FABRIC_ROUTE_INPUTS),)
+	$(call FABRIC_STAMP,$@,$(FABRIC_ROUTE_INPUTS),slot $(FABRIC_SLOT_SPACE))
 
 $(FABRIC_DIR)/5_route.odb: $(FABRIC_DIR)/5_route.stamp
 	@rm -f $@ $(FABRIC_DIR)/5_route.def
-	$(call FABRIC_RUN,5_route,$(FABRIC_ENV) $(TOOLS_PNR_RUN) flow/fabric/route.tcl)
+	$(call FABRIC_RUN,5_route_lef,TILE_LEF=$(FABRIC_TILE_LEF) ROUTE_LEF=$(FABRIC_ROUTE_LEF) ROUTE_MACRO=cnoc_tile_route \
+	    SLOT_SPACE=$(FABRIC_SLOT_SPACE) \
+	    python3 flow/fabric/tile_route_lef.py)
+	$(call FABRIC_RUN,5_route,$(FABRIC_ENV) TILE_ROUTE_LEF=$(FABRIC_ROUTE_LEF) $(TOOLS_PNR_RUN) flow/fabric/route.tcl)
 	@cat $(FABRIC_REPORTS)/5_route_summary.rpt
 
 fabric-route: $(FABRIC_DIR)/5_route.odb
@@ -174,7 +180,7 @@ fabric-route: $(FABRIC_DIR)/5_route.odb
 FABRIC_TILE_GDS     := $(BUILD)/cnoc_tile/6_final.gds
 FABRIC_FINAL_INPUTS := $(FABRIC_DIR)/5_route.def $(FABRIC_VIEWS) $(FABRIC_SETTINGS) flow/fabric/final.tcl \
                        flow/fabric/final_timing.tcl $(FABRIC_SDC) $(FABRIC_SDC_SHIFT) \
-                       flow/fabric/gds_merge.py $(FABRIC_TILE_GDS)
+                       flow/fabric/gds_merge.py $(FABRIC_TILE_GDS) $(FABRIC_ROUTE_LEF)
 
 $(FABRIC_DIR)/6_final.stamp: $(FABRIC_DIR)/5_route.odb fabric-stamp-check
 	$(call FABRIC_STAMP,$@,$(FABRIC_FINAL_INPUTS),)
@@ -186,7 +192,7 @@ FABRIC_FINAL_TIMING = $(FABRIC_ENV) SDC_FILE=constraints/cnoc_fabric_$(1).sdc MO
 # The GDS is written last, so that a failed step leaves the stage undone
 $(FABRIC_DIR)/6_final.gds: $(FABRIC_DIR)/6_final.stamp
 	@rm -f $@ $(FABRIC_DIR)/6_final.def $(FABRIC_DIR)/6_final.odb
-	$(call FABRIC_RUN,6_final,$(FABRIC_ENV) $(TOOLS_PNR_RUN) flow/fabric/final.tcl)
+	$(call FABRIC_RUN,6_final,$(FABRIC_ENV) TILE_ROUTE_LEF=$(FABRIC_ROUTE_LEF) $(TOOLS_PNR_RUN) flow/fabric/final.tcl)
 	$(call FABRIC_RUN,6_final_func,$(call FABRIC_FINAL_TIMING,func))
 	$(call FABRIC_RUN,6_final_shift,$(call FABRIC_FINAL_TIMING,shift))
 	$(call FABRIC_RUN,6_final_gds,MERGE_DEF=$(FABRIC_DIR)/6_final.def MERGE_GDS=$@.part \

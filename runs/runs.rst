@@ -16,6 +16,7 @@ cnoc_fabric_02_place_standin       placement (stand-in)   -26.5     -352       +
 cnoc_fabric_03_place               placement              -263.7    -17,792    +5.2       29,547    n/a    5,129
 cnoc_fabric_04_congestion          placement              +35.1     0.0        +16.5      0         n/a    6,160
 cnoc_fabric_05_cts                 clock tree             +1.3      0.0        +10.0      226       n/a    6,665
+cnoc_fabric_06_route               detailed route (fail)  -58.7     -1,128     +10.1      0         4      n/a
 cnoc_tile_02_synthesis             synthesis              n/a       n/a        n/a        n/a       n/a    5,311
 cnoc_tile_03_place                 placement              +12.9     0.0        +4.4       0         n/a    6,516
 cnoc_tile_04_cts                   clock tree             +25.1     0.0        +12.1      n/a       n/a    7,223

@@ -19,6 +19,24 @@ set_routing_layers -signal $fabric_signal_layers -clock $fabric_clock_layers
 set_thread_count $::env(NUM_CORES)
 
 # ----------------------------------------------------------------------------
+# Counter bank region
+# ----------------------------------------------------------------------------
+
+# The bank's region is dropped once the bank is placed. The tree builder
+# keeps its buffers out of every region, so with it the leaf buffers of the
+# 3,088 bank registers stood outside the strip, up to 80 um from their
+# sinks, and crowded the strip corner.
+set block [ord::get_db_block]
+set bank_region [$block findRegion counter_bank]
+if {$bank_region eq "NULL"} {
+    error "cts: no counter_bank region in the placed design"
+}
+foreach group [$bank_region getGroups] {
+    odb::dbGroup_destroy $group
+}
+odb::dbRegion_destroy $bank_region
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
@@ -47,7 +65,7 @@ set_max_transition -clock_path $fabric_clock_slew_ps [get_clocks clk]
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -case_ports -slew_margin $fabric_slew_margin_pct -cap_margin $fabric_cap_margin_pct
 repair_timing -setup -setup_margin $fabric_setup_margin_ps
 repair_timing -hold -hold_margin $fabric_hold_margin_ps
 detailed_placement

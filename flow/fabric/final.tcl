@@ -28,7 +28,23 @@ global_connect
 
 check_placement -verbose -report_file_name $reports/6_final_placement.rpt
 check_antennas -report_file $reports/6_final_antennas.rpt
+
+# The router's check sees the tiles through the routing view with its pin
+# slots, as detailed routing did, and the abstract comes back for the save
+read_lef $::env(TILE_ROUTE_LEF)
+set tile_master  [[ord::get_db] findMaster cnoc_tile]
+set route_master [[ord::get_db] findMaster cnoc_tile_route]
+set tiles {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getMaster] eq $tile_master} {
+        lappend tiles $inst
+        $inst swapMaster $route_master
+    }
+}
 drt::check_drc -output_file $reports/6_final_drc.rpt
+foreach inst $tiles {
+    $inst swapMaster $tile_master
+}
 
 # Each marker starts with its rule name on a line of its own; an unreadable
 # report counts as a failure, never as zero

@@ -15,6 +15,7 @@ set fabric_tap_distance   25.0
 set fabric_lef_tolerance  0.001
 set fabric_tile_keepout_layers {M1 M2 M3 M4 M5 M6}
 set fabric_tile_keepout_inset  0.3
+set fabric_tile_snap           0.048
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -110,8 +111,14 @@ set fabric_clock_slew_ps      60.0
 # Timing repair and routing
 # ----------------------------------------------------------------------------
 
-set fabric_hold_margin_ps 10.0
-set fabric_top_layer      M7
+set fabric_hold_margin_ps  10.0
+set fabric_top_layer       M7
+
+# Electrical repair runs once, on the placement estimate after the tree,
+# with margins for the detours that global routing adds round the tiles
+set fabric_slew_margin_pct 30
+set fabric_cap_margin_pct  30
+set fabric_route_gate_share 0.08
 
 # ----------------------------------------------------------------------------
 # Final
