@@ -97,9 +97,11 @@ model runs by model and run name, and layout runs by their run record.
        sections 9.4 and 9.5). Link 6-7 moved to the north margin and the
        margins were widened, so every segment is within its budget.
      - The trial global route of the placed top has no overflow (fabric runs
-       04 and 05). After the clock tree it overflows by 226 tracks near the
-       strip corner, and routing stops in global routing (fabric run 05). This
-       item is open, and detailed routing of the top has not been run.
+       04 and 05). After the clock tree it overflowed by 226 tracks near the
+       strip corner (fabric run 05), because the counter bank's region kept
+       the clock buffers out of the strip. With the region lifted for the
+       tree, global routing has no overflow (fabric run 06). Detailed routing
+       ends with 4 shorts beside tile (2,1), so this item stays open.
    * - R8
      - The tile's power came from a router-bench permutation, and the drop along
        M6 between the top's M7 straps (about 0.29%) was counted at neither

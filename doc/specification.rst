@@ -775,9 +775,11 @@ margin counts up to 140 wires of local 5 that move sideways between the tile
 and its unit. The M7 supply straps take a further 9% of every M7 figure.
 
 The trial global route of the placed top has no overflow (fabric runs 04
-and 05). After the clock tree it overflows by 226 tracks (fabric run 05),
-mostly along the east edge of the tiles at sites (1,1) and (1,2) next to
-that band, so the budget above does not yet hold there once the tree is in.
+and 05). After the clock tree it overflowed by 226 tracks (fabric run 05),
+along the east edge of the tiles at sites (1,1) and (1,2), because the
+counter bank's placement region kept every clock buffer out of the strip.
+The region is lifted while the tree is built, and global routing then has
+no overflow (fabric run 06).
 
 10. Power
 =========
