@@ -114,12 +114,6 @@ foreach inst [$block getInsts] {
     }
     lassign [dict get $fabric_sites $router] - column row orient x y
 
-    # The site table keeps the tiles on the placement grid, but the tile's
-    # M4 and M5 pins lie on its own routing tracks, so the origin moves to
-    # the nearest track of the top (a few nm), or the router cannot reach
-    # the pins
-    set x [expr {round($x / $fabric_tile_snap) * $fabric_tile_snap}]
-    set y [expr {round($y / $fabric_tile_snap) * $fabric_tile_snap}]
     place_macro -macro_name $name -location [list $x $y] -orientation [dict get $turn $orient] -exact
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]

@@ -15,7 +15,6 @@ set fabric_tap_distance   25.0
 set fabric_lef_tolerance  0.001
 set fabric_tile_keepout_layers {M1 M2 M3 M4 M5 M6}
 set fabric_tile_keepout_inset  0.3
-set fabric_tile_snap           0.048
 
 # ----------------------------------------------------------------------------
 # Pins
