@@ -113,7 +113,6 @@ foreach inst [$block getInsts] {
         error "floorplan: tile instance $name has no site"
     }
     lassign [dict get $fabric_sites $router] - column row orient x y
-
     place_macro -macro_name $name -location [list $x $y] -orientation [dict get $turn $orient] -exact
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
