@@ -73,3 +73,12 @@ link 6-7.
 The pin slots rely on the tile's real metal keeping its spacing from the
 pins. A top wire that ends in a slot beside a pin is not checked against
 the tile's own metal there until the merged GDS is checked.
+
+After this run the move of the tile origins onto the top's tracks was taken
+out of the floorplan again. The floorplan check refused it: every copy lay up
+to 18 nm off its site, and five copies then crossed their M6 supply pins at
+other M7 points than the rest, so the tile's IR feed points no longer held
+for them. The committed flow keeps the site table, and this route is not
+reproduced by it. The site table itself has to be put on the 48 nm track
+grid, with the M7 strap pitch kept equal for every copy, before detailed
+routing of the top is tried again.
