@@ -16,8 +16,8 @@ EQ_KIT_LIBS  = $(shell echo 'source flow/common/kit.tcl; puts [kit_libs SS]' | t
 # Router tile
 # ----------------------------------------------------------------------------
 
-EQ_TILE_NETLIST ?= $(TILE_DIR)/3_place.v
-EQ_TILE_FLOW    ?= tile-place
+EQ_TILE_NETLIST ?= $(TILE_DIR)/6_final.v
+EQ_TILE_FLOW    ?= tile-final
 
 # $(1): netlist, $(2): work folder, $(3): expected outcome
 EQ_TILE_ENV = EQ_TOP=$(TILE_TOP) EQ_JOB=tools/equiv_tile.yaml EQ_NETLIST=$(1) EQ_WORK=$(2) \
@@ -39,8 +39,8 @@ tile-equiv-case: $(EQ_TILE_FLOW)
 # Fabric top
 # ----------------------------------------------------------------------------
 
-EQ_FABRIC_NETLIST ?= $(FABRIC_DIR)/3_place.v
-EQ_FABRIC_FLOW    ?= fabric-place
+EQ_FABRIC_NETLIST ?= $(FABRIC_DIR)/6_final.v
+EQ_FABRIC_FLOW    ?= fabric-final
 
 # The tiles enter both designs as cells of their slow-corner timing view
 EQ_FABRIC_ENV = EQ_TOP=$(FABRIC_TOP) EQ_JOB=tools/equiv_fabric.yaml EQ_NETLIST=$(EQ_FABRIC_NETLIST) \
