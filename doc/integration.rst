@@ -12,8 +12,8 @@ clusters through local ports and the management processor through APB, and is
 delivered as a hardened block with the router tile ``cnoc_tile`` hardened
 inside it. Its outline is a 3x3 grid of tile sites with the north-east site
 missing, and the management processor and fuse bank are placed in that
-notch. With the 102.6 um tile the outline is 379.836 x 364.770 um, and the
-notch runs from (277.236, 261.360) to the north-east corner (fabric run 04).
+notch. With the 102.6 um tile the outline is 379.782 x 365.310 um, and the
+notch runs from (277.290, 261.900) to the north-east corner (fabric run 07).
 The notch holds no cell, wire, supply shape or bump of the fabric.
 
 2. Clocks

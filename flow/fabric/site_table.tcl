@@ -5,21 +5,21 @@
 
 set fabric_tile_width   102.600
 set fabric_tile_height  102.600
-set fabric_pitch        {114.588 114.480}
-set fabric_channel      {11.988 11.880}
-set fabric_margins      {24.000 24.000 8.000 25.000}
+set fabric_pitch        {114.480 114.480}
+set fabric_channel      {11.880 11.880}
+set fabric_margins      {24.192 24.000 8.640 25.000}
 set fabric_strip        36.000
-set fabric_die          {0.000 0.000 379.836 364.770}
-set fabric_notch        {277.236 261.360 379.836 364.770}
+set fabric_die          {0.000 0.000 379.782 365.310}
+set fabric_notch        {277.290 261.900 379.782 365.310}
 
 # router {instance column row orientation x y local_channel ring0 ring1 ring2 ring3}
 set fabric_sites {
-  0 {u_tile0 0 0 N    24.030    8.100 0 Y+ Y- X+ X-}
-  1 {u_tile1 1 0 N   138.618    8.100 0 Y+ Y- X+ X-}
-  2 {u_tile2 2 0 N   253.206    8.100 0 Y+ Y- X+ X-}
-  3 {u_tile3 1 2 FS  138.618  237.060 0 X+ Y- X- Y+}
-  4 {u_tile4 0 1 FS   24.030  122.580 1 Y- Y+ X+ X-}
-  5 {u_tile5 1 1 FS  138.618  122.580 1 Y- Y+ X+ X-}
-  6 {u_tile6 2 1 FS  253.206  122.580 1 Y- Y+ X+ X-}
-  7 {u_tile7 0 2 FS   24.030  237.060 0 X- Y+ Y- X+}
+  0 {u_tile0 0 0 N    24.192    8.640 0 Y+ Y- X+ X-}
+  1 {u_tile1 1 0 N   138.672    8.640 0 Y+ Y- X+ X-}
+  2 {u_tile2 2 0 N   253.152    8.640 0 Y+ Y- X+ X-}
+  3 {u_tile3 1 2 FS  138.672  237.600 0 X+ Y- X- Y+}
+  4 {u_tile4 0 1 FS   24.192  123.120 1 Y- Y+ X+ X-}
+  5 {u_tile5 1 1 FS  138.672  123.120 1 Y- Y+ X+ X-}
+  6 {u_tile6 2 1 FS  253.152  123.120 1 Y- Y+ X+ X-}
+  7 {u_tile7 0 2 FS   24.192  237.600 0 X- Y+ Y- X+}
 }

@@ -19,14 +19,20 @@ set strip         36.000
 
 # Margins by outline edge. Every margin holds local-port units; the west,
 # east and north margins also carry one stretched or detoured link each.
-set margin_west   24.000
+set margin_west   24.192
 set margin_east   24.000
-set margin_south   8.000
+set margin_south   8.640
 set margin_north  25.000
 
-# Tile origins sit on the placement grid of the top
+# Outline and notch sit on the placement grid. Tile origins also sit on the
+# 48 nm grid of the M4 and M5 tracks, so that every tile pin lies on a track
+# of the top, mirrored copies too (the tile edge is 0.024 um plus a whole
+# number of track pitches). The west and south margins are on that grid.
 set grid_x         0.054
 set grid_y         0.270
+set track_pitch    0.048
+set origin_grid_x  0.432
+set origin_grid_y  2.160
 
 # ----------------------------------------------------------------------------
 # Site table: router at (column, row), (0,0) south-west, site (2,2) missing
@@ -114,17 +120,31 @@ proc oriented_port {orient port} {
   return [list $edge $low $high]
 }
 
-# Margins round up and pitches round down to the placement grid, so that
-# every origin lies on it and no channel exceeds its width
+# Margins round up and pitches round down to a grid, so that every origin
+# lies on it and no channel exceeds its width
 proc on_grid {value grid direction} {
   set steps [expr {$value / $grid}]
   set steps [expr {$direction eq "up" ? ceil($steps - 1e-9) : floor($steps + 1e-9)}]
   expr {$steps * $grid}
 }
-set origin_x [on_grid $margin_west $grid_x up]
-set origin_y [on_grid $margin_south $grid_y up]
-set pitch_x  [on_grid [expr {$tile_width + $channel}] $grid_x down]
-set pitch_y  [on_grid [expr {$tile_height + $channel}] $grid_y down]
+set origin_x [on_grid $margin_west $origin_grid_x up]
+set origin_y [on_grid $margin_south $origin_grid_y up]
+set pitch_x  [on_grid [expr {$tile_width + $channel}] $origin_grid_x down]
+set pitch_y  [on_grid [expr {$tile_height + $channel}] $origin_grid_y down]
+
+# Origin grids are common multiples of the placement and track grids
+foreach {origin_grid place_grid} [list $origin_grid_x $grid_x $origin_grid_y $grid_y] {
+  foreach grid [list $place_grid $track_pitch] {
+    set steps [expr {$origin_grid / $grid}]
+    if {abs($steps - round($steps)) > 1e-6} {
+      error "sites: origin grid $origin_grid is not a multiple of $grid"
+    }
+  }
+}
+set steps [expr {($tile_width - $track_pitch / 2.0) / $track_pitch}]
+if {abs($steps - round($steps)) > 1e-6 || $tile_width != $tile_height} {
+  error "sites: mirrored tiles would put their pins off the top's tracks"
+}
 
 proc site_origin {site} {
   lassign $site column row
