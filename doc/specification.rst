@@ -631,9 +631,15 @@ link 6-7, two of its corners and the unit of router 6. The strip is 36 um,
 because the trial routes of fabric run 04 overflowed in the horizontal leg at
 25 and 30 um. The notch then keeps the size of one tile site.
 
-With the placed and routed tile of 102.6 x 102.6 um the outline is
-379.836 x 364.770 um and the notch runs from (277.236, 261.360) to the
-north-east corner, as the site script prints them.
+Tile origins lie on a grid of 0.432 um in x and 2.160 um in y, the common
+multiples of the placement sites (0.054 x 0.270 um) and of the 0.048 um
+pitch of the M4 and M5 tracks. Every tile pin then lies on a track of the
+top, mirrored copies included, because the tile edge of 102.6 um is 0.024 um
+plus a whole number of track pitches. The west and south margins are 24.192
+and 8.640 um, on that grid, and both tile pitches are 114.480 um, which leaves
+channels of 11.880 um. With the placed and routed tile of 102.6 x 102.6 um
+the outline is 379.782 x 365.310 um and the notch runs from
+(277.290, 261.900) to the north-east corner, as the site script prints them.
 
 9.3 Sites, pin frame and orientations
 -------------------------------------
@@ -696,13 +702,16 @@ Route                  Segments in order                                        
 Link 2-3 (stretched)   east margin beside (2,0), channel rows 0-1 over column 2,      corner at the east margin;
                        channel columns 1-2 in row 1, strip vertical leg               station in channel rows 0-1
                                                                                       below the strip
-Link 3-0 (stretched)   M7 over (1,1), channel rows 0-1 over columns 1 and 0, west     station in channel rows 0-1
-                       margin beside (0,0)                                            below the port of router 3;
+Link 3-0 (stretched)   M7 over (1,1), channel rows 0-1 over columns 1 and 0, west     corner below router 3's port;
+                       margin beside (0,0)                                            station in channel rows 0-1
+                                                                                      below the port of router 3;
                                                                                       corner at the west margin
 Link 6-7 (stretched)   east margin beside (2,1), strip horizontal leg, strip          corners at the east margin and
                        vertical leg, north margin over columns 1 and 0, M7 over       the strip corner; station at
-                       (0,2)                                                          the north end of the strip;
-                                                                                      corner above router 7's port
+                       (0,2), channel rows 1-2 over column 0                          the north end of the strip;
+                                                                                      corners above column 1's west
+                                                                                      edge, above router 7 and
+                                                                                      below router 7's port
 Link 7-4               west margin beside (0,2) and (0,1)                             none
 Link 7-3 (Y, ring1)    channel rows 1-2 over columns 0 and 1                          none
 Local 4                channel rows 1-2 over column 0                                 unit and second stage in the
@@ -722,11 +731,17 @@ pins lands on the far side of a tile, and the wire to it then crosses the
 tile. Each half of a stretched link is therefore cut at every corner of its
 route by one buffer per wire (BUFx6f), placed in the crossing of the two
 corridors that meet there, so that every piece of the wire runs along one
-corridor. The corner buffers are kept from repair, and each station, with
-its own logic, is fenced where its route passes its middle. Placement keeps
-cells out of the band where the channel between rows 1 and 2 meets the
-strip, because link 2-3, link 6-7 and the trunk of the clock tree all turn
-there.
+corridor. A link whose pins face a channel while its route turns away from
+them (link 6-7 at router 7, link 3-0 at router 3) has its first corner in
+that channel below the pins, so that the tile drives a short wire. The
+corner buffers are kept from repair, and each station, with its own logic,
+is fenced where its route passes its middle. Placement keeps cells out of
+the band where the channel between rows 1 and 2 meets the strip, and out of
+the last 15 um of that channel, because link 2-3, link 6-7 and the trunk of
+the clock tree all turn there. In the strip's horizontal leg, link 6-7 keeps
+above the lowest 12 um, which local 6 takes between the pins of router 6
+and its unit, and every cell of the counter bank is placed with a free site
+on each side.
 
 A local route that passes through a channel or over another tile takes a
 second register stage. It sits beside the unit, because the unit's credit
@@ -792,7 +807,7 @@ The tile grid has M1 and M2 rails under every row and M5 and M6 straps at a
 on the tile's centre lines and VSS straps lie half a pitch between them, so a
 mirrored copy keeps the same strap positions. The top adds M1 and M2 rails in
 its own rows, M7 straps, and M8 and M9 meshes aligned to the bumps. The M7
-straps repeat nine times per tile pitch, every 12.732 um with the 102.6 um
+straps repeat nine times per tile pitch, every 12.720 um with the 102.6 um
 tile, with a VDD strap on each tile column's centre line and VSS half a pitch
 away. They therefore cross the M6 pins of every copy at the same points
 whatever its mirroring, 133 for VDD and 144 for VSS per tile. M8 and M9 carry

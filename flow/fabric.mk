@@ -8,7 +8,7 @@ FABRIC_LOGS      := $(FABRIC_DIR)/logs
 FABRIC_REPORTS   := $(FABRIC_DIR)/reports
 FABRIC_SDC       := constraints/cnoc_fabric_func.sdc
 FABRIC_SDC_SHIFT := constraints/cnoc_fabric_shift.sdc
-FABRIC_THREADS   := $(if $(filter 1 2 3 4 5 6,$(THREADS)),$(THREADS),6)
+FABRIC_THREADS   := $(if $(filter 1 2 3 4 5 6 7 8,$(THREADS)),$(THREADS),8)
 FABRIC_PICTURE   := doc/images/cnoc_fabric_placed.png
 FABRIC_BUMPS     := signoff/cnoc_fabric.power.toml
 
@@ -31,7 +31,7 @@ FABRIC_ENV       := DESIGN_NAME=$(FABRIC_TOP) RESULTS_DIR=$(FABRIC_DIR) REPORTS_
                     SDC_FILE=$(FABRIC_SDC) NUM_CORES=$(FABRIC_THREADS) \
                     TILE_LEF=$(FABRIC_TILE_LEF) TILE_LIB=$(FABRIC_TILE_LIB)
 
-.PHONY: fabric-synth fabric-floorplan fabric-place fabric-cts fabric-route fabric-final
+.PHONY: fabric-synth fabric-floorplan fabric-place fabric-cts fabric-route fabric-eco fabric-final
 .PHONY: fabric-picture fabric-bumps fabric-sites
 .PHONY: fabric-stamp-check
 
@@ -174,15 +174,32 @@ $(FABRIC_DIR)/5_route.odb: $(FABRIC_DIR)/5_route.stamp
 fabric-route: $(FABRIC_DIR)/5_route.odb
 
 # ----------------------------------------------------------------------------
+# Repair on the routed database
+# ----------------------------------------------------------------------------
+
+FABRIC_ECO_INPUTS := $(FABRIC_DIR)/5_route.def $(FABRIC_SDC) $(FABRIC_VIEWS) $(FABRIC_SETTINGS) flow/fabric/eco.tcl \
+                     $(FABRIC_ROUTE_LEF)
+
+$(FABRIC_DIR)/5_eco.stamp: $(FABRIC_DIR)/5_route.odb fabric-stamp-check
+	$(call FABRIC_STAMP,$@,$(FABRIC_ECO_INPUTS),)
+
+$(FABRIC_DIR)/5_eco.odb: $(FABRIC_DIR)/5_eco.stamp
+	@rm -f $@ $(FABRIC_DIR)/5_eco.def
+	$(call FABRIC_RUN,5_eco,$(FABRIC_ENV) TILE_ROUTE_LEF=$(FABRIC_ROUTE_LEF) $(TOOLS_PNR_RUN) flow/fabric/eco.tcl)
+	@cat $(FABRIC_REPORTS)/5_eco_summary.rpt
+
+fabric-eco: $(FABRIC_DIR)/5_eco.odb
+
+# ----------------------------------------------------------------------------
 # Final
 # ----------------------------------------------------------------------------
 
 FABRIC_TILE_GDS     := $(BUILD)/cnoc_tile/6_final.gds
-FABRIC_FINAL_INPUTS := $(FABRIC_DIR)/5_route.def $(FABRIC_VIEWS) $(FABRIC_SETTINGS) flow/fabric/final.tcl \
+FABRIC_FINAL_INPUTS := $(FABRIC_DIR)/5_eco.def $(FABRIC_VIEWS) $(FABRIC_SETTINGS) flow/fabric/final.tcl \
                        flow/fabric/final_timing.tcl $(FABRIC_SDC) $(FABRIC_SDC_SHIFT) \
                        flow/fabric/gds_merge.py $(FABRIC_TILE_GDS) $(FABRIC_ROUTE_LEF)
 
-$(FABRIC_DIR)/6_final.stamp: $(FABRIC_DIR)/5_route.odb fabric-stamp-check
+$(FABRIC_DIR)/6_final.stamp: $(FABRIC_DIR)/5_eco.odb fabric-stamp-check
 	$(call FABRIC_STAMP,$@,$(FABRIC_FINAL_INPUTS),)
 
 # $(1): mode

@@ -8,7 +8,7 @@ source flow/fabric/settings.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
-read_db $results/5_route.odb
+read_db $results/5_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

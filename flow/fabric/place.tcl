@@ -153,6 +153,12 @@ foreach inst [concat [dict values $bank] [dict values $cone]] {
 }
 puts "place: $seeds bank registers and gates and [dict size $cone] cells of their logic fenced into the strip"
 
+# The bank fills the strip at half its area under the wires of link 6-7 and
+# of local port 6, and detailed routing ran out of tracks over it (308
+# violations at x = 317 to 324 um). A free site on each side of every bank
+# cell spreads it over more of the strip.
+set_placement_padding -instances [concat [dict values $bank] [dict values $cone]] -left 1 -right 1
+
 # ----------------------------------------------------------------------------
 # Spots
 # ----------------------------------------------------------------------------
@@ -176,11 +182,17 @@ set row_2_top  [expr {$row_y(2) + $height}]
 
 # Boxes in um. Corner spots are crossings of two corridors, so that the
 # wires on both sides of a corner buffer run straight along one corridor.
+# Link 6-7 crosses the strip's horizontal leg above its lowest 12 um, which
+# local 6 takes from the pins of router 6 to its unit; where both met under
+# the M7 straps, 44 routing violations were left.
 set spot_boxes [dict create \
-    east_at_strip           [list $east_edge $row_1_top $die_x1 $notch_y0] \
+    east_at_strip           [list $east_edge [expr {$row_1_top + 12.0}] $die_x1 $notch_y0] \
     strip_corner            [list $strip_west [expr {$row_1_top + 12.0}] $notch_x0 [expr {$row_1_top + 22.0}]] \
     strip_north             [list $strip_west $row_2_top $notch_x0 $die_y1] \
     north_over_router_7     [list $column_x(0) $row_2_top [expr {$column_x(0) + $width / 2.0}] $die_y1] \
+    below_router_7          [list $column_x(0) $row_1_top [expr {$column_x(0) + $width / 2.0}] $row_y(2)] \
+    below_router_3          [list $column_x(1) $row_1_top [expr {$column_x(1) + $width / 2.0}] $row_y(2)] \
+    north_at_column_1       [list [expr {$column_x(1) - $half}] $row_2_top [expr {$column_x(1) + $half}] $die_y1] \
     east_at_rows_0_1        [list $east_edge $row_0_top $die_x1 $row_y(1)] \
     west_at_rows_0_1        [list 0.0 $row_0_top $column_x(0) $row_y(1)] \
     rows_0_1_below_strip    [list $strip_west $row_0_top $notch_x0 $row_y(1)] \
@@ -332,9 +344,11 @@ dict for {spot members} $spot_members {
 
 # Link 2-3 turns up and link 6-7 turns west where the channel between rows 1
 # and 2 meets the strip, and the clock tree fans out from the clock pin
-# through the same spot. Placement keeps cells out of that band, so that
-# its tracks serve the wires. The blockage is soft, because taps stand in it.
-set corner_blockage [odb::dbBlockage_create $block [expr {round($strip_west * $dbu)}] \
+# through the same spot. Placement keeps cells out of that band and out of
+# the last 15 um of the channel before it, where port buffers and repair
+# cells took the last horizontal tracks (9 gcell edges short at global
+# route). The blockage is soft, because taps stand in it.
+set corner_blockage [odb::dbBlockage_create $block [expr {round(($strip_west - 15.0) * $dbu)}] \
     [expr {round($row_1_top * $dbu)}] [expr {round($notch_x0 * $dbu)}] [expr {round($row_y(2) * $dbu)}]]
 $corner_blockage setSoft
 

@@ -67,15 +67,24 @@ set fabric_setup_margin_ps 0.0
 # a straight line between two far pins lands on the wrong side of a tile.
 # Each half of such a link therefore gets one buffer per wire at every
 # corner of its corridor, and each station is fenced at the middle of the
-# route. Corners are listed from the tile towards the station.
+# route. Corners are listed from the tile towards the station. Link 6-7
+# leaves router 7 on its south edge and turns west round the tile, so its
+# first buffers stand in the channel below the pins: driven straight across
+# the margin, the tile's outputs saw 39 fF and missed setup by 69 ps. From
+# there the wires climb over router 7 on M7 and turn east in the north
+# margin, where a corner halfway to the station replaces the weak buffers
+# that repair put on that 210 um run. Link 0-3 climbs from its station over
+# router 5 to the south edge of router 3, and gets its buffers below those
+# pins, because repair buffers that were legalized beside router 5 turned
+# the wires into the crowded crossing of the channels at its corner.
 #   {router port} {station {corners on the router's side} {corners on the partner's side}}
 set fabric_link_routes {
-  {6 2} {strip_north            {east_at_strip strip_corner} {north_over_router_7}}
-  {7 0} {strip_north            {north_over_router_7} {east_at_strip strip_corner}}
+  {6 2} {strip_north            {east_at_strip strip_corner} {below_router_7 north_over_router_7 north_at_column_1}}
+  {7 0} {strip_north            {below_router_7 north_over_router_7 north_at_column_1} {east_at_strip strip_corner}}
   {2 2} {rows_0_1_below_strip   {east_at_rows_0_1} {}}
   {3 2} {rows_0_1_below_strip   {} {east_at_rows_0_1}}
-  {3 0} {rows_0_1_below_router_3 {} {west_at_rows_0_1}}
-  {0 3} {rows_0_1_below_router_3 {west_at_rows_0_1} {}}
+  {3 0} {rows_0_1_below_router_3 {below_router_3} {west_at_rows_0_1}}
+  {0 3} {rows_0_1_below_router_3 {west_at_rows_0_1} {below_router_3}}
 }
 set fabric_corner_buffer BUFx6f_ASAP7_75t_R
 
@@ -118,6 +127,10 @@ set fabric_top_layer       M7
 set fabric_slew_margin_pct 30
 set fabric_cap_margin_pct  30
 set fabric_route_gate_share 0.08
+
+# The repair on the routed database aims past zero by the difference seen
+# between the flow's extraction and sign-off's on the tile
+set fabric_eco_setup_margin_ps 10.0
 
 # ----------------------------------------------------------------------------
 # Final
