@@ -595,10 +595,13 @@ package cnoc_ref_pkg;
         end
       end
       if (kept.candidates.size() == 0) begin
-        error($sformatf({"channel %0d VC %0d: flit %0d in cycle %0d (dest %0d, head %0d, ",
-                         "tail %0d) matches no expected packet%s"},
-                        channel, flit.vc, state.index, cycle, flit.dest, flit.head, flit.tail,
-                        first_reason == "" ? "" : {": ", first_reason}));
+        // Each format is a plain literal, because Verilator prints a
+        // concatenated format string as a number
+        error({$sformatf("channel %0d VC %0d: flit %0d in cycle %0d ", channel, flit.vc,
+                         state.index, cycle),
+               $sformatf("(dest %0d, head %0d, tail %0d) matches no expected packet%s",
+                         flit.dest, flit.head, flit.tail,
+                         first_reason == "" ? "" : {": ", first_reason})});
         progress.delete(key);
         return;
       end

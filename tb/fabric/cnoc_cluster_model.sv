@@ -55,6 +55,7 @@ module cnoc_cluster_model
   int            occupancy [3];
   int            unadvertised [3];
   int            granted [3];
+  int            credit_wait [3];
 
   initial begin
     rng            = 32'h1234_5678;
@@ -69,6 +70,7 @@ module cnoc_cluster_model
       occupancy[v]    = 0;
       unadvertised[v] = 0;
       granted[v]      = 0;
+      credit_wait[v]  = 0;
     end
     loc_in_valid   = 0;
     loc_in_vc      = 0;
@@ -381,11 +383,15 @@ module cnoc_cluster_model
       if (!own_ready_next && rogue_during_reset[ROUTER]) begin
         credit_out = 3'b111;
       end else if (send_up) begin
+        // A credit pulse per VC at most every credit_spacing cycles
         for (int i = 0; i < 3; i++) begin
-          if (unadvertised[i] > 0) begin
+          if (credit_wait[i] > 0) begin
+            credit_wait[i]--;
+          end else if (unadvertised[i] > 0) begin
             unadvertised[i]--;
             granted[i]++;
-            credit_out[i] = 1;
+            credit_out[i]  = 1;
+            credit_wait[i] = credit_spacing[ROUTER] - 1;
           end
         end
       end

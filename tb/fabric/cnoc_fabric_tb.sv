@@ -347,6 +347,38 @@ module cnoc_fabric_tb;
     end
   endtask
 
+  task automatic wait_delivered(int limit, string label);
+    int waited;
+    waited = 0;
+    while (senders_busy() || board.undelivered() != 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: packets not delivered within %0d cycles", label, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Every VC 2 is free at rest, so a packet that each cluster sends to itself
+  // ejects on VC 2. A local VC 2 left held, or short of credits, shows here.
+  task automatic check_rest_ejection(string label);
+    int keys [8];
+    for (int r = 0; r < 8; r++) begin
+      traffic_mode[r] = TRAFFIC_QUEUE;
+      vc_mask[r]      = 3'b111;
+      keys[r]         = board.make_key(r, board.next_seq[r]);
+      requests[r].push_back('{dest: r, vc: r % 3, length: 1});
+    end
+    wait_delivered(200, label);
+    for (int r = 0; r < 8; r++) begin
+      if (board.packets.exists(keys[r]) && board.packets[keys[r]].head_vc != 2) begin
+        fail($sformatf("%s: loop-back at router %0d at rest ejected on VC %0d, not 2", label, r,
+                       board.packets[keys[r]].head_vc));
+      end
+    end
+  endtask
+
   task automatic finish_run();
     board.final_check();
     $display("FIGURE cycles %0d", cycle);
@@ -547,6 +579,7 @@ module cnoc_fabric_tb;
     $display("FIGURE virus_to_ns %0d", longint'($realtime));
     drain(3000);
     check_credits_home("workload");
+    check_rest_ejection("workload");
     rate_min = 1.0;
     for (int r = 0; r < 8; r++) begin
       rate = real'(window_flits[r]) / real'(window);
@@ -571,46 +604,38 @@ module cnoc_fabric_tb;
     return -1;
   endfunction
 
-  // Stations on every minimal path; bit n of the result is set when some
-  // path crosses n stations
-  function automatic int station_options(int src, int dest);
-    int forward;
-    int x_steps;
-    int y_steps;
+  // Stations on the route that the specification prescribes at rest: X hops
+  // first, the X tie to X+ on an even node and to X- on an odd one, then the Y
+  // hop on whichever port the toggle picks. Bit n of the result is set when
+  // such a route crosses n stations.
+  function automatic int rest_station_options(int src, int dest);
+    int direction;
+    int at;
+    int stations;
     int options;
-    int directions [$];
-    forward = (router_x(dest) - router_x(src) + 4) % 4;
-    y_steps = int'(y_distance(router_y(src), dest));
-    case (forward)
-      0: begin x_steps = 0; directions = '{0}; end
-      1: begin x_steps = 1; directions = '{0}; end
-      2: begin x_steps = 2; directions = '{0, 1}; end
-      default: begin x_steps = 1; directions = '{1}; end
+    case (x_distance(router_x(src), dest))
+      1:       direction = DIR_XPLUS;
+      2:       direction = x_tie_dir(router_x(src));
+      default: direction = DIR_XMINUS;
     endcase
+    at       = src;
+    stations = 0;
+    while (router_x(at) != router_x(dest)) begin
+      stations += STRETCHED[at][port_with_role(at, direction)];
+      at = neighbour(at, direction);
+    end
+    if (router_y(at) == router_y(dest)) begin
+      return 1 << stations;
+    end
     options = 0;
-    foreach (directions[i]) begin
-      for (int y_position = 0; y_position <= (y_steps ? x_steps : 0); y_position++) begin
-        for (int y_role = 2; y_role <= (y_steps ? 3 : 2); y_role++) begin
-          int at;
-          int stations;
-          at       = src;
-          stations = 0;
-          for (int step = 0; step <= x_steps; step++) begin
-            if (y_steps && step == y_position) begin
-              stations += STRETCHED[at][port_with_role(at, y_role)];
-              at = neighbour(at, y_role);
-            end
-            if (step < x_steps) begin
-              stations += STRETCHED[at][port_with_role(at, directions[i])];
-              at = neighbour(at, directions[i]);
-            end
-          end
-          options |= 1 << stations;
-        end
-      end
+    for (int role = DIR_YPLUS; role <= DIR_YMINUS; role++) begin
+      options |= 1 << (stations + STRETCHED[at][port_with_role(at, role)]);
     end
     return options;
   endfunction
+
+  // VC on which the head of the last lone packet left the fabric
+  int last_ejected_vc;
 
   task automatic send_alone(int src, int dest, int vc, int length, output longint head_latency,
                             output longint tail_gap);
@@ -629,9 +654,10 @@ module cnoc_fabric_tb;
         return;
       end
     end
-    head_latency = board.packets[key].head_received_cycle - board.packets[key].head_sent_cycle;
-    tail_gap     = board.packets[key].tail_received_cycle
-                   - board.packets[key].head_received_cycle;
+    last_ejected_vc = board.packets[key].head_vc;
+    head_latency    = board.packets[key].head_received_cycle - board.packets[key].head_sent_cycle;
+    tail_gap        = board.packets[key].tail_received_cycle
+                      - board.packets[key].head_received_cycle;
     wait_cycles(24);
   endtask
 
@@ -663,6 +689,10 @@ module cnoc_fabric_tb;
           fail($sformatf("loop-back at router %0d: 4-flit packet spread over %0d cycles", s,
                          gap + 1));
         end
+        if (last_ejected_vc != 2) begin
+          fail($sformatf("loop-back at router %0d from local VC %0d ejected on VC %0d, not 2", s,
+                         v, last_ejected_vc));
+        end
       end
       if (loop_latency[s] != 7 + 2 * LOCAL_CHANNEL[s]) begin
         fail($sformatf("loop-back at router %0d takes %0d cycles, expected %0d", s,
@@ -684,13 +714,19 @@ module cnoc_fabric_tb;
           if (latency < 0) begin
             continue;
           end
-          options = station_options(s, d);
+          options = rest_station_options(s, d);
           latency = latency - loop_latency[s];
           if (latency < 4 * min_hops(s, d) + LOCAL_CHANNEL[d] - LOCAL_CHANNEL[s]
               || latency > 4 * min_hops(s, d) + LOCAL_CHANNEL[d] - LOCAL_CHANNEL[s] + 3
               || !options[latency - 4 * min_hops(s, d) - LOCAL_CHANNEL[d] + LOCAL_CHANNEL[s]]) begin
-            fail($sformatf("zero-load %0d to %0d: %0d cycles beyond loop-back, no minimal path gives that",
+            fail($sformatf("zero-load %0d to %0d: %0d cycles beyond loop-back, not the route prescribed at rest",
                            s, d, latency));
+          end
+
+          // Every VC 2 is free at rest, so the packet travels and ejects on VC 2
+          if (last_ejected_vc != 2) begin
+            fail($sformatf("zero-load %0d to %0d from local VC %0d ejected on VC %0d, not 2", s,
+                           d, (s + d + length) % 3, last_ejected_vc));
           end
           if (gap != length - 1) begin
             fail($sformatf("zero-load %0d to %0d: %0d-flit packet spread over %0d cycles", s,
@@ -744,6 +780,7 @@ module cnoc_fabric_tb;
     for (int x = 0; x < 4; x++) begin
       $display("FIGURE r2_flits_r%0d %0d", x, flits_sent[x]);
     end
+    check_rest_ejection("r2");
   endtask
 
   // ==========================================================================
@@ -1312,20 +1349,23 @@ module cnoc_fabric_tb;
     int closes_before;
     int waited;
     int v;
-    buffer_depth[2] = 2;
+    buffer_depth[2]   = 2;
+    buffer_depth[4]   = 4;
+    credit_spacing[4] = 3;
     startup();
 
     // Cluster reset mid-packet under random traffic, at an outline port and
-    // at a port with a channel stage
+    // at two ports with a channel stage. Cluster 4 advertises its credits at
+    // most every third cycle, so the fabric sees gaps between them.
     for (int r = 0; r < 8; r++) begin
       traffic_mode[r]   = TRAFFIC_RANDOM;
       inject_percent[r] = 60;
       length_min[r]     = 2;
     end
     closes_before = board.closes_seen;
-    for (int i = 0; i < 2; i++) begin
+    for (int i = 0; i < 3; i++) begin
       int target;
-      target = (i == 0) ? 5 : 0;
+      target = (i == 0) ? 5 : (i == 1) ? 0 : 4;
       dest_mask[target] = 8'hFF & ~(8'h1 << target);
       run_traffic(300, 300);
       waited = 0;
@@ -1340,7 +1380,9 @@ module cnoc_fabric_tb;
       run_traffic(300, 300);
 
       // Flood the cluster while it drains nothing: the fabric must stop at
-      // the credits that the cluster advertised after its reset
+      // the credits that the cluster advertised after its reset. Every VC
+      // fills, except VC 1 at x = 1 and 2, which no escape route reaches
+      // after crossing the dateline.
       hold_buffer[target] = 1;
       for (int r = 0; r < 8; r++) begin
         if (r != target) begin
@@ -1349,9 +1391,16 @@ module cnoc_fabric_tb;
         end
       end
       wait_cycles(300);
-      if (receiver_vc_occupancy[target][2] != buffer_depth[target]) begin
-        fail($sformatf("router %0d flooded: %0d of %0d entries of vc 2 filled", target,
-                       receiver_vc_occupancy[target][2], buffer_depth[target]));
+      for (int vc = 0; vc < 3; vc++) begin
+        int expected;
+        expected = buffer_depth[target];
+        if (vc == 1 && (router_x(target) == 1 || router_x(target) == 2)) begin
+          expected = 0;
+        end
+        if (receiver_vc_occupancy[target][vc] != expected) begin
+          fail($sformatf("router %0d flooded: %0d of %0d entries of vc %0d filled", target,
+                         receiver_vc_occupancy[target][vc], expected, vc));
+        end
       end
       hold_buffer[target] = 0;
       for (int r = 0; r < 8; r++) begin
@@ -1361,8 +1410,9 @@ module cnoc_fabric_tb;
     end
     drain(3000);
     check_credits_home("cluster reset mid-packet");
-    if (board.closes_seen - closes_before < 2) begin
-      fail($sformatf("only %0d closing tails arrived for two cut packets",
+    check_rest_ejection("cluster reset mid-packet");
+    if (board.closes_seen - closes_before < 3) begin
+      fail($sformatf("only %0d closing tails arrived for three cut packets",
                      board.closes_seen - closes_before));
     end
     if (lost_packets() == 0) begin
@@ -1434,15 +1484,45 @@ module cnoc_fabric_tb;
       fail("headless flits were not sent");
     end
     check_credits_home("fabric reset mid-packet");
+    check_rest_ejection("fabric reset mid-packet");
     check_all_counters(0, "after fabric reset mid-packet");
   endtask
 
   // ==========================================================================
   // Run: congestion
   // ==========================================================================
-  // A head from router 0 to router 5 may leave on X+ or on either Y port. At
-  // rest the costs tie and X wins; with router 1's X inputs backed up, the
-  // side-band report must steer it onto Y.
+  // Route choices that the specification fixes for a given congestion state,
+  // read from the ring counters: Y ties and their toggle, the least figure
+  // among the productive outputs, ejection on the class VC when the local VC 2
+  // is full, and heads of two VCs that reach one output in the same cycle.
+
+  // Y ties granted at each router since reset, which place its toggle
+  int y_ties [8] = '{default: 0};
+
+  function automatic string role_name(int role);
+    case (role)
+      DIR_XPLUS:  return "X+";
+      DIR_XMINUS: return "X-";
+      DIR_YPLUS:  return "Y+";
+      default:    return "Y-";
+    endcase
+  endfunction
+
+  // The toggle is 0 after reset, so the first tie of a router takes Y+, and it
+  // flips with every tie granted
+  function automatic int next_tie_role(int r);
+    return (y_ties[r] % 2 == 0) ? int'(DIR_YPLUS) : int'(DIR_YMINUS);
+  endfunction
+
+  task automatic take_port_count(int r, int role, output longint value);
+    counter_op(OP_SNAP_CLR, 5 * r + port_with_role(r, role), value);
+  endtask
+
+  task automatic wait_occupancy(int r, int v, int expected, int limit);
+    for (int waited = 0; waited < limit && receiver_vc_occupancy[r][v] != expected; waited++) begin
+      @(posedge clk);
+    end
+  endtask
 
   task automatic read_ring_counters(int r, output longint value [4]);
     for (int k = 0; k < 4; k++) begin
@@ -1450,6 +1530,8 @@ module cnoc_fabric_tb;
     end
   endtask
 
+  // A lone head leaves by one ring port, in the expected direction or, with
+  // an expected role above X-, by either Y port
   task automatic probe_route(int src, int dest, int expected_role, string label);
     longint earlier [4];
     longint later [4];
@@ -1468,68 +1550,169 @@ module cnoc_fabric_tb;
                        later[k] - earlier[k]));
       end
     end
+    // The two Y ports of a router lead to one neighbour and carry equal
+    // figures, so a head that takes Y here was a tie
+    if (taken >= 2) begin
+      y_ties[src]++;
+    end
     if (taken < 0 || (expected_role < 2 ? taken != expected_role : taken < 2)) begin
-      fail($sformatf("%s: head left router %0d in direction %0d, expected %s", label, src,
-                     taken, expected_role < 2 ? "X+" : "Y"));
+      fail($sformatf("%s: head left router %0d in direction %s, expected %s", label, src,
+                     taken < 0 ? "none" : role_name(taken),
+                     expected_role < 2 ? role_name(expected_role) : "Y"));
     end
   endtask
 
-  // Lone heads for the router across are Y ties at rest, and the ties of one
-  // router alternate between its two Y ports whatever the local VC
-  task automatic tie_alternation(int r);
-    longint earlier [2];
-    longint later [2];
-    longint latency;
-    longint gap;
-    int     ports [2];
-    int     taken;
-    int     previous;
-    ports[0] = port_with_role(r, 2);
-    ports[1] = port_with_role(r, 3);
-    for (int side = 0; side < 2; side++) begin
-      counter_op(OP_SNAPSHOT, 5 * r + ports[side], earlier[side]);
-    end
-    previous = -1;
-    for (int index = 0; index < 4; index++) begin
-      send_alone(r, router_id(router_x(r), 1 - router_y(r)), index % 3, 1, latency, gap);
-      for (int side = 0; side < 2; side++) begin
-        counter_op(OP_SNAPSHOT, 5 * r + ports[side], later[side]);
+  // Every router sends a lone head to the router across in each of three
+  // rounds, on local VC 0, 1 and 2. Both Y ports cost 0 at rest, so every head
+  // is a Y tie, and the ties of one router take Y+, Y- and Y+.
+  task automatic y_tie_rounds();
+    longint value;
+    int     role [8];
+    for (int round = 0; round < 3; round++) begin
+      for (int r = 0; r < 8; r++) begin
+        role[r] = next_tie_role(r);
+        requests[r].push_back('{dest: r ^ 4, vc: round, length: 1});
+        y_ties[r]++;
       end
-      taken = -1;
-      for (int side = 0; side < 2; side++) begin
-        if (later[side] - earlier[side] == 1 && later[1 - side] == earlier[1 - side]) begin
-          taken = side;
+      wait_delivered(400, "Y ties");
+      for (int r = 0; r < 8; r++) begin
+        take_port_count(r, DIR_YPLUS, value);
+        if (value != longint'(role[r] == DIR_YPLUS)) begin
+          fail($sformatf("Y tie %0d at router %0d (local VC %0d): Y+ counted %0d flits, expected %s",
+                         round, r, round, value, role_name(role[r])));
         end
       end
-      if (taken < 0) begin
-        fail($sformatf("Y tie %0d at router %0d: Y ports counted %0d and %0d flits", index, r,
-                       later[0] - earlier[0], later[1] - earlier[1]));
-      end else if (taken == previous) begin
-        fail($sformatf("Y tie %0d at router %0d (local VC %0d) took the same Y port again",
-                       index, r, index % 3));
+    end
+    for (int r = 0; r < 8; r++) begin
+      take_port_count(r, DIR_YMINUS, value);
+      if (value != 1) begin
+        fail($sformatf("Y ties at router %0d: Y- counted %0d of 3 heads, expected 1", r,
+                       value));
       end
-      previous = taken;
-      earlier  = later;
+    end
+  endtask
+
+  // With the two entries of cluster 5's VC 2 held full, heads for router 5
+  // eject on their class VC. Router 1 sends two, one after the other so that
+  // its toggle sends them over different Y ports, and they reach router 5 on
+  // both of its Y inputs. An ejection is no Y tie, so router 5's next tie must
+  // take the port that its toggle held before.
+  task automatic class_vc_ejection();
+    longint plus;
+    longint minus;
+    int     role;
+    hold_buffer[5] = 1;
+    requests[5].push_back('{dest: 5, vc: 2, length: 2});
+    wait_occupancy(5, 2, 2, 200);
+    requests[1].push_back('{dest: 5, vc: 0, length: 1});
+    wait_occupancy(5, 0, 1, 200);
+    requests[1].push_back('{dest: 5, vc: 2, length: 1});
+    wait_occupancy(5, 0, 2, 200);
+    y_ties[1] += 2;
+    if (receiver_vc_occupancy[5][0] != 2 || receiver_vc_occupancy[5][2] != 2) begin
+      fail($sformatf("router 5 with VC 2 full: %0d of 2 heads ejected on VC 0, %0d flits on VC 2",
+                     receiver_vc_occupancy[5][0], receiver_vc_occupancy[5][2]));
+    end
+    hold_buffer[5] = 0;
+    wait_delivered(400, "class VC ejection");
+    role = next_tie_role(5);
+    requests[5].push_back('{dest: 1, vc: 1, length: 1});
+    y_ties[5]++;
+    wait_delivered(400, "tie after class VC ejection");
+    take_port_count(5, DIR_YPLUS, plus);
+    take_port_count(5, DIR_YMINUS, minus);
+    if (plus != longint'(role == DIR_YPLUS) || minus != longint'(role == DIR_YMINUS)) begin
+      fail($sformatf("tie at router 5 after two ejections on the class VC: Y+ %0d and Y- %0d flits, expected %s",
+                     plus, minus, role_name(role)));
+    end
+  endtask
+
+  // Cluster 3 holds one flit of a 4-flit packet from router 7, and the other
+  // three wait in router 3's Y input, so router 3 reports a Y figure of 1.
+  // Both Y ports of router 7 fold that report alike, so two more heads from
+  // router 7 are still Y ties and go on alternating.
+  task automatic equal_y_figures();
+    longint count [2];
+    int     role;
+    hold_buffer[3] = 1;
+    role = next_tie_role(7);
+    requests[7].push_back('{dest: 3, vc: 0, length: 4});
+    wait_cycles(60);
+    requests[7].push_back('{dest: 3, vc: 1, length: 1});
+    wait_cycles(30);
+    requests[7].push_back('{dest: 3, vc: 2, length: 1});
+    wait_cycles(30);
+    y_ties[7] += 3;
+    take_port_count(7, role, count[0]);
+    take_port_count(7, role ^ 1, count[1]);
+    if (count[0] != 5 || count[1] != 1) begin
+      fail($sformatf("ties at router 7 with router 3's Y figure raised: %s %0d and %s %0d flits, expected 5 and 1",
+                     role_name(role), count[0], role_name(role ^ 1), count[1]));
+    end
+    hold_buffer[3] = 0;
+    wait_delivered(400, "equal Y figures");
+  endtask
+
+  // Three heads for router 1 reach router 0. H0 comes from router 4 over Y,
+  // because a packet for router 5 holds router 4's X+ VC 2. H3 comes from
+  // router 3 over X+, because a packet for router 2 holds router 3's X- VC 2.
+  // L comes from cluster 0. When H0 and L race for X+ VC 2 in one cycle, the
+  // loser's escape request on VC 0 meets H3's request on VC 2 in the next, and
+  // the switch must still send one flit per cycle. Cluster 0 sends at the
+  // offset that the hop latencies give and at one cycle either side of it.
+  task automatic meeting_at_router0();
+    int offsets [3];
+    offsets = '{4, 3, 5};
+    foreach (offsets[i]) begin
+
+      // H3 alone first, so that the last grants of router 0's X+ output, of
+      // VC 2 and of the switch, went to the X- input
+      @(negedge clk);
+      requests[3].push_back('{dest: 2, vc: 0, length: 4});
+      repeat (3) @(negedge clk);
+      requests[3].push_back('{dest: 1, vc: 1, length: 1});
+      wait_delivered(400, "meeting");
+
+      // H0 must leave router 4 over Y-, toward router 0's Y+ input
+      if (next_tie_role(4) != DIR_YMINUS) begin
+        requests[4].push_back('{dest: 0, vc: 2, length: 1});
+        y_ties[4]++;
+        wait_delivered(200, "meeting");
+      end
+
+      @(negedge clk);
+      requests[4].push_back('{dest: 5, vc: 0, length: 4});
+      requests[3].push_back('{dest: 2, vc: 0, length: 4});
+      repeat (2) @(negedge clk);
+      requests[4].push_back('{dest: 1, vc: 1, length: 1});
+      y_ties[4]++;
+      @(negedge clk);
+      requests[3].push_back('{dest: 1, vc: 1, length: 1});
+      repeat (offsets[i]) @(negedge clk);
+      requests[0].push_back('{dest: 1, vc: 2, length: 1});
+      wait_delivered(400, "meeting");
     end
   endtask
 
   task automatic run_congestion();
     buffer_depth[1] = 1;
+    buffer_depth[2] = 1;
+    buffer_depth[3] = 1;
+    buffer_depth[5] = 2;
     startup();
     for (int r = 0; r < 8; r++) begin
       traffic_mode[r] = TRAFFIC_QUEUE;
     end
-    for (int r = 0; r < 8; r++) begin
-      tie_alternation(r);
-    end
-    probe_route(0, 5, 0, "at rest");
+    y_tie_rounds();
+    class_vc_ejection();
+    probe_route(0, 5, DIR_XPLUS, "at rest");
 
     // Three flits of one packet wait in router 1's X input, which the
     // side-band reports as 1 and router 0 folds to a cost of 1 on X+
     hold_buffer[1] = 1;
     requests[2].push_back('{dest: 1, vc: 0, length: 4});
     wait_cycles(60);
-    probe_route(0, 5, 2, "three flits waiting at router 1");
+    probe_route(0, 5, DIR_YPLUS, "three flits waiting at router 1");
 
     // Back up router 1's X inputs with a stream from router 2 that cluster 1
     // does not drain
@@ -1540,12 +1723,31 @@ module cnoc_fabric_tb;
     length_max[2]   = 4;
     wait_stalled(2, 0, 60);
     wait_cycles(40);
-    probe_route(0, 5, 2, "router 1 congested");
-
-    traffic_mode[2] = TRAFFIC_IDLE;
+    probe_route(0, 5, DIR_YPLUS, "router 1 congested");
+    traffic_mode[2] = TRAFFIC_QUEUE;
     hold_buffer[1]  = 0;
+    wait_delivered(3000, "router 1 congested");
+
+    // Router 2's X inputs backed up in the same way. A head from router 3 to
+    // router 1 is an X tie, and X+ now has the lower figure.
+    hold_buffer[2]  = 1;
+    traffic_mode[1] = TRAFFIC_FIXED;
+    fixed_dest[1]   = 2;
+    vc_mask[1]      = 3'b111;
+    length_min[1]   = 4;
+    length_max[1]   = 4;
+    wait_stalled(1, 0, 60);
+    wait_cycles(40);
+    probe_route(3, 1, DIR_XPLUS, "router 2 congested");
+    traffic_mode[1] = TRAFFIC_QUEUE;
+    hold_buffer[2]  = 0;
+    wait_delivered(3000, "router 2 congested");
+
+    equal_y_figures();
+    meeting_at_router0();
     drain(3000);
     check_credits_home("congestion");
+    check_rest_ejection("congestion");
   endtask
 
   // ==========================================================================
@@ -1573,6 +1775,7 @@ module cnoc_fabric_tb;
     end
     note($sformatf("%0d packets ejected on vc 1", board.vc1_ejections));
     check_credits_home("random");
+    check_rest_ejection("random");
     check_all_counters(0, "random");
   endtask
 

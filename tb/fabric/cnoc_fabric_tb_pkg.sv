@@ -158,6 +158,7 @@ package cnoc_fabric_tb_pkg;
 
   // Receiver side of each cluster
   int            buffer_depth [8] = '{default: 0};
+  int            credit_spacing [8] = '{default: 1};
   int            stall_percent [8] = '{default: 0};
   bit            hold_buffer [8] = '{default: 0};
   int            release_count [8] = '{default: 0};
@@ -220,6 +221,7 @@ package cnoc_fabric_tb_pkg;
       length_min[r]         = 1;
       length_max[r]         = 4;
       buffer_depth[r]       = 15;
+      credit_spacing[r]     = 1;
       stall_percent[r]      = 0;
       hold_buffer[r]        = 0;
       release_count[r]      = 0;
@@ -246,6 +248,7 @@ package cnoc_fabric_tb_pkg;
     bit     droppable;
     bit     cut;
     bit     done;
+    int     head_vc;
     longint head_sent_cycle;
     longint head_received_cycle;
     longint tail_received_cycle;
@@ -343,6 +346,7 @@ package cnoc_fabric_tb_pkg;
       item.droppable           = droppable | dest_window[dest];
       item.cut                 = 0;
       item.done                = 0;
+      item.head_vc             = -1;
       item.head_sent_cycle     = cycle;
       item.head_received_cycle = -1;
       item.tail_received_cycle = -1;
@@ -563,6 +567,7 @@ package cnoc_fabric_tb_pkg;
       end
       if (head) begin
         packets[key].head_received_cycle = cycle;
+        packets[key].head_vc             = vc;
       end
       packets[key].received++;
       account_hops(fields.src, dest, head);
