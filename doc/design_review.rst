@@ -43,10 +43,11 @@ model runs by model and run name, and layout runs by their run record.
      - The escape class comes from the route, and a packet from a local port
        starts in class 0 whatever its VC (specification, section 3.3).
      - Fabric bench ``r2`` runs the pattern of this row and passes with every
-       packet delivered. Message model run ``link_ring`` finds no error, but
-       its planted fault 2 (injection kept on VC 1) is not caught at the size
-       that fits the model's time limit, so the model does not show that the
-       dateline rule is needed. This stays a listed miss.
+       packet delivered, but it checks progress only and would also pass with
+       either dateline fault (listed weakness). Message model run ``link_r2``
+       sends every tie X+, passes with the rule, and reports the deadlock of
+       this row for both planted dateline faults. Under the specified tie
+       rule ``link_ring`` stops both faults on its dateline check.
    * - R3
      - Escape packets never use Y-, so Y- carries VC 2 alone at 4/6 rate and
        the best router total is 806.4 Gb/s.
@@ -175,8 +176,9 @@ Every router bench run passes in both the two-state and the four-state
 simulator, and the four-state set adds the workload from a random start
 state. Every fabric bench run passes in the two-state simulator on the
 current RTL. The fabric bench's four-state runs passed on the RTL before
-the pipelined counter bank and have not been repeated since. The models
-were run one by one with the settings of ``make model`` and a limit of
-300 s. A complete ``make model`` in one call has not been run, and it fails
-on the uncaught fault of R2 (Murphi models of the link protocol,
-section 3).
+the pipelined counter bank and have not been repeated since. A complete
+``make model`` in one call, at 2 threads with a limit of 900 s, passed all
+17 runs, and both R2 fault runs ended in the expected deadlock. Its
+``link_ring`` run took 814 s at that thread count, over the five-minute
+limit of a model run, so ``make model`` at 2 threads with its own 300 s
+limit would stop there (Murphi models of the link protocol, section 3).

@@ -969,18 +969,27 @@ Run             Content                               States      Result
 ==============  ====================================  ==========  ==========
 ``link_ring``   X ring, dateline, one packet per      7,257,105   no error
                 cluster to x + 2
+``link_r2``     X ring with every tie sent X+ and     33,621      no error
+                every ring VC 2 busy, one 2-flit
+                packet per cluster to x + 2
 ``link_port``   X ring with the local port of one     1,911,591   no error
                 router and its resetting cluster
 ``pipe``        one router, three input VCs, three    233,832     no error
                 output VCs
 ==============  ====================================  ==========  ==========
 
-No counterexample was found in the design itself. Every planted fault stops
-its run except the dateline fault of design review item R2. With the X tie
-rule of section 3.2 four packets, one per cluster, cannot close a VC 1 cycle
-in one direction, and a run large enough to close it did not fit the
-five-minute limit of a model run. The fabric bench's ``r2`` run is the check
-of the escape class at injection, and the model miss stays listed.
+No counterexample was found in the design itself, and every planted fault
+stops its run. With the X tie rule of section 3.2, an X+ escape hop that
+leaves x = 1 or 3 is the last X hop of its packet, and so is an X- hop that
+leaves x = 0 or 2. No chain of waiting escape VCs can then go round a ring,
+so a dateline fault planted into ``link_ring`` cannot deadlock it. That run
+checks instead that every escape hop across the dateline is on VC 1, and
+stops there. The cycle of design review item R2 needs every tie to go X+.
+Run ``link_r2`` models that routing and passes with the rule as specified,
+and both dateline faults (injection kept on VC 1, escape VC kept at its
+class across the dateline) end in the deadlock of R2. The dateline is
+therefore what keeps the escape ring free of cycles if the tie rule ever
+changes.
 
 The models fixed the following points, which the RTL and this specification
 follow:

@@ -16,22 +16,29 @@
 -- in the port check.
 
 const
-  NODES      : 4;
-  DEPTH      : 2;
-  WIRE       : 3;
+  NODES       : 4;
+  DEPTH       : 2;
+  WIRE        : 3;
 
   -- Configuration, rewritten by make: PORT_MODEL false checks the ring with
   -- four ideal clusters, true adds the local port of RESET_NODE and limits
   -- the ring traffic to the cluster PARTNER.
-  PORT_MODEL : false;
-  RESET_NODE : 1;
-  PARTNER    : 3;
-  BUDGET     : 1;
-  RESETS     : 1;
+  PORT_MODEL  : false;
+  RESET_NODE  : 1;
+  PARTNER     : 3;
+  BUDGET      : 1;
+  RESETS      : 1;
 
-  XPLUS      : 0;
-  XMINUS     : 1;
-  LOCAL      : 2;
+  -- R2_CASE true runs the traffic of design review item R2. Every X tie
+  -- goes X+ and every adaptive VC counts as busy, so only escape VCs carry
+  -- packets and the dateline alone breaks the ring cycle. CLASS_CHECK false
+  -- leaves a dateline fault to show as a deadlock.
+  R2_CASE     : false;
+  CLASS_CHECK : true;
+
+  XPLUS       : 0;
+  XMINUS      : 1;
+  LOCAL       : 2;
 
   -- Fault switch, rewritten by make for the failing runs
   --   1  no escape fallback: an adaptive head waits for VC 2
@@ -40,7 +47,8 @@ const
   --   4  no reclaim of advertised credits when cluster ready falls
   --   5  cluster ready pulse shorter than the stale window
   --   6  a flit dropped after ready rises keeps its credit
-  FAULT      : 0;
+  --   7  escape VC stays at the class VC across the dateline
+  FAULT       : 0;
 
 -- ============================================================================
 -- Types
@@ -315,7 +323,7 @@ begin
     return XPLUS;
   elsif dx = 3 then
     return XMINUS;
-  elsif node % 2 = 0 then
+  elsif node % 2 = 0 | R2_CASE then
     return XPLUS;
   else
     return XMINUS;
@@ -340,6 +348,8 @@ function escape_vc(node : node_t; port : port_t; class : vc_t) : vc_t;
 begin
   if class = 1 then
     return 1;
+  elsif FAULT = 7 then
+    return 0;
   elsif port = XPLUS & node = NODES - 1 then
     return 1;
   elsif port = XMINUS & node = 0 then
@@ -349,13 +359,29 @@ begin
   endif;
 end;
 
+-- A flit on escape VC 1 must have crossed the dateline, and an escape hop
+-- across it must be on VC 1. X moves of a minimal route all go one way, so
+-- the dateline lies behind the next node when that node is below the source
+-- going X+, or above it going X-.
+procedure dateline_check(node : node_t; port : port_t; vc : vc_t; src : node_t);
+var next : node_t;
+begin
+  next := neighbour(node, port);
+  if vc = 1 & ((port = XPLUS & next >= src) | (port = XMINUS & next <= src)) then
+    error "escape VC 1 before the dateline";
+  endif;
+  if vc = 0 & ((port = XPLUS & node = NODES - 1) | (port = XMINUS & node = 0)) then
+    error "dateline crossed on escape VC 0";
+  endif;
+end;
+
 -- Escape VCs, and a head that lost its adaptive VC, never ask for VC 2
-function may_adapt(in_port : port_t; in_vc : vc_t; invc : invc_t) : boolean;
+function may_adapt(node : node_t; in_port : port_t; in_vc : vc_t) : boolean;
 begin
   if FAULT = 2 & in_port = LOCAL & in_vc = 1 then
     return false;
   endif;
-  return (in_port = LOCAL | in_vc = 2) & !invc.escape;
+  return (in_port = LOCAL | in_vc = 2) & !inbuf[id(node, in_port, in_vc)].escape;
 end;
 
 function ideal(node : node_t) : boolean;
@@ -379,7 +405,9 @@ end;
 
 function vc_free(node : node_t; port : port_t; vc : vc_t) : boolean;
 begin
-  if ideal_sink(node, port) then
+  if R2_CASE & port != LOCAL & vc = 2 then
+    return false;
+  elsif ideal_sink(node, port) then
     return !outvc[id(node, port, vc)].held;
   elsif FAULT = 3 then
     return !outvc[id(node, port, vc)].held;
@@ -402,9 +430,11 @@ begin
   endalias;
 end;
 
-function front_head(invc : invc_t) : boolean;
+function front_head(node : node_t; port : port_t; vc : vc_t) : boolean;
 begin
-  return invc.count > 0 & !invc.active & invc.entry[0].head;
+  alias invc : inbuf[id(node, port, vc)] do
+    return invc.count > 0 & !invc.active & invc.entry[0].head;
+  endalias;
 end;
 
 -- A head loses its adaptive request when no productive VC 2 is free, or
@@ -424,8 +454,8 @@ begin
     & exists p2 : port_t do
         exists v2 : vc_t do
           (p2 != ip | v2 != iv)
-          & front_head(inbuf[id(node, p2, v2)])
-          & may_adapt(p2, v2, inbuf[id(node, p2, v2)])
+          & front_head(node, p2, v2)
+          & may_adapt(node, p2, v2)
           & productive(node, inbuf[id(node, p2, v2)].entry[0].dest, op)
         endexists
       endexists
@@ -628,8 +658,8 @@ endruleset;
 -- covers every competitor that could take the adaptive VC first.
 ruleset n : node_t; ip : port_t; iv : vc_t; op : port_t do
   rule "adaptive grant"
-    front_head(inbuf[id(n, ip, iv)])
-    & may_adapt(ip, iv, inbuf[id(n, ip, iv)])
+    front_head(n, ip, iv)
+    & may_adapt(n, ip, iv)
     & productive(n, inbuf[id(n, ip, iv)].entry[0].dest, op)
     & vc_free(n, op, 2)
   ==>
@@ -641,8 +671,8 @@ endruleset;
 ruleset n : node_t; ip : port_t; iv : vc_t do
   rule "adaptive loss"
     FAULT != 1
-    & front_head(inbuf[id(n, ip, iv)])
-    & may_adapt(ip, iv, inbuf[id(n, ip, iv)])
+    & front_head(n, ip, iv)
+    & may_adapt(n, ip, iv)
     & may_lose(n, ip, iv)
   ==>
   begin
@@ -650,9 +680,9 @@ ruleset n : node_t; ip : port_t; iv : vc_t do
   end;
 
   rule "escape grant"
-    front_head(inbuf[id(n, ip, iv)])
+    front_head(n, ip, iv)
     & (FAULT = 1 -> !(ip = LOCAL | iv = 2))
-    & !may_adapt(ip, iv, inbuf[id(n, ip, iv)])
+    & !may_adapt(n, ip, iv)
     & vc_free(n,
               escape_port(n, inbuf[id(n, ip, iv)].entry[0].dest),
               escape_vc(n,
@@ -696,6 +726,9 @@ ruleset n : node_t; ip : port_t; iv : vc_t do
         if port = LOCAL then
           unit_egress(vc, flit);
         else
+          if CLASS_CHECK then
+            dateline_check(n, port, vc, flit.src);
+          endif;
           invc_write(inbuf[id(neighbour(n, port), port, vc)], flit);
         endif;
       endif;
@@ -1033,4 +1066,3 @@ invariant "unit tracks the tile credits"
 
 invariant "every packet delivered or closed"
   quiet() -> forall n : node_t do terminated[n] = sent[n] endforall;
-

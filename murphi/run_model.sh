@@ -4,9 +4,10 @@
 # ============================================================================
 #
 # Usage: run_model.sh MODEL.m NAME EXPECT BUILD_DIR THREADS TIMEOUT [CONST=VALUE ...]
-# EXPECT is "pass" or "fail". A run that is expected to fail passes only when
-# the verifier stops on a property, so a time-out, a crash or a compile error
-# fails either way.
+# EXPECT is "pass", "fail" or "deadlock". A run that is expected to fail
+# passes only when the verifier stops on a property, and a "deadlock" run
+# only when that property is a deadlock, so a time-out, a crash or a compile
+# error fails either way.
 
 set -u -o pipefail
 
@@ -17,6 +18,11 @@ build=$4
 threads=$5
 timeout_s=$6
 shift 6
+
+case $expect in
+  pass|fail|deadlock) ;;
+  *) echo "MODEL $name FAIL (expectation $expect unknown)"; exit 1 ;;
+esac
 
 mkdir -p "$build"
 
@@ -71,9 +77,13 @@ if [ "$expect" = pass ]; then
   exit 1
 fi
 
-if [ $status -ne 0 ] && ! grep -q "No error found" "$build/$name.log"; then
-  echo "MODEL $name PASS, fails as intended ($verdict; $states states, ${seconds} s)"
-  exit 0
+if [ $status -eq 0 ] || grep -q "No error found" "$build/$name.log"; then
+  echo "MODEL $name FAIL (fault not detected; $states states, ${seconds} s)"
+  exit 1
 fi
-echo "MODEL $name FAIL (fault not detected; $states states, ${seconds} s)"
-exit 1
+if [ "$expect" = deadlock ] && [ "$verdict" != deadlock ]; then
+  echo "MODEL $name FAIL (stopped on $verdict, not on a deadlock; $states states, ${seconds} s)"
+  exit 1
+fi
+echo "MODEL $name PASS, fails as intended ($verdict; $states states, ${seconds} s)"
+exit 0
