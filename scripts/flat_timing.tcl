@@ -83,6 +83,27 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation_text -> unannotated] 
     ![regexp {Found (\d+) partially unannotated drivers} $annotation_text -> partial]} {
     stop "no annotation counts in $reports/${stage}_annotation.rpt"
 }
+
+# A driver whose net reaches no load (the unused carry of an adder cell) has
+# no wire to extract. It is counted apart and does not fail the run.
+set dangling 0
+set listed [lindex [regexp -inline {Found \d+ unannotated drivers\.?\n((?:[ \t]+\S+\n?)*)} $annotation_text] 1]
+foreach pin_name [split [string trim $listed] "\n"] {
+    set pin [get_pins -quiet [string trim $pin_name]]
+    if {$pin eq ""} {
+        stop "unannotated driver [string trim $pin_name] is not a pin of the design"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] +
+                      [llength [get_ports -quiet -of_objects $net]] == 0} {
+        incr dangling
+    }
+}
+if {[llength [split [string trim $listed] "\n"]] != $unannotated && $unannotated > 0} {
+    stop "the annotation report lists [llength [split [string trim $listed] \n]] of $unannotated unannotated drivers"
+}
+set unannotated [expr {$unannotated - $dangling}]
+
 set boundary 0
 foreach copy $copies {
     incr boundary [llength [get_pins -quiet $copy/*]]
@@ -103,25 +124,42 @@ if {![string is double -strict $setup_slack] || ![string is double -strict $hold
     stop "no timed path: setup slack '$setup_slack', hold slack '$hold_slack'"
 }
 
+# Paths that start at a register, which hold the links between copies and
+# do not depend on the port budgets' reference register
+proc worst_from_registers {kind} {
+    foreach path [find_timing_paths -path_delay $kind -sort_by_slack -group_path_count 2000 -endpoint_path_count 1] {
+        set start [get_property $path startpoint]
+        if {[get_ports -quiet [get_full_name $start]] eq ""} {
+            return [get_property $path slack]
+        }
+    }
+    stop "no $kind path that starts at a register among the 2000 worst"
+}
+set inner_setup [worst_from_registers max]
+set inner_hold  [worst_from_registers min]
+
 set summary [open $reports/${stage}_summary.rpt w]
 puts $summary [format "%-20s %s" mode $mode]
 puts $summary [format "%-20s %s" corner $corner]
 puts $summary [format "%-20s %s" copies [join $copies { }]]
 puts $summary [format "%-20s %d" unannotated $unannotated]
+puts $summary [format "%-20s %d" dangling $dangling]
 puts $summary [format "%-20s %d" partly_annotated $partial]
 puts $summary [format "%-20s %d" tile_edge_pins $boundary]
 puts $summary [format "%-20s %10.1f" setup_worst_ps $setup_slack]
 puts $summary [format "%-20s %10.1f" setup_tns_ps $setup_tns]
 puts $summary [format "%-20s %10.1f" hold_worst_ps $hold_slack]
 puts $summary [format "%-20s %10.1f" hold_tns_ps $hold_tns]
+puts $summary [format "%-20s %10.1f" inner_setup_ps $inner_setup]
+puts $summary [format "%-20s %10.1f" inner_hold_ps $inner_hold]
 close $summary
 
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 
-set line [format "flat_timing: %s %s: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f), %d unannotated and %d partly annotated drivers, %d tile edge pins" \
-    $mode $corner $setup_slack $setup_tns $hold_slack $hold_tns $unannotated $partial $boundary]
+set line [format "flat_timing: %s %s: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f), from registers %.1f and %.1f ps, %d unannotated, %d without load and %d partly annotated drivers, %d tile edge pins" \
+    $mode $corner $setup_slack $setup_tns $hold_slack $hold_tns $inner_setup $inner_hold $unannotated $dangling $partial $boundary]
 if {$setup_slack < 0.0 || $hold_slack < 0.0 || $unannotated > 0 || $partial > $boundary} {
     puts $line
     stop "$mode $corner"
