@@ -50,5 +50,5 @@ EQ_FABRIC_ENV = EQ_TOP=$(FABRIC_TOP) EQ_JOB=tools/equiv_fabric.yaml EQ_NETLIST=$
                 EQ_EXPECT=equivalent
 
 fabric-equiv: $(EQ_FABRIC_FLOW)
-	@test -n "$(FABRIC_TILE_LIB)" || { echo "equiv $(FABRIC_TOP): FAIL: no tile timing view"; exit 1; }
+	@test -f "$(FABRIC_TILE_LIB)" || { echo "equiv $(FABRIC_TOP): FAIL: no tile timing view"; exit 1; }
 	@$(EQ_FABRIC_ENV) $(EQ_RUN)
