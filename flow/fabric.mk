@@ -9,21 +9,22 @@ FABRIC_REPORTS   := $(FABRIC_DIR)/reports
 FABRIC_SDC       := constraints/cnoc_fabric_func.sdc
 FABRIC_SDC_SHIFT := constraints/cnoc_fabric_shift.sdc
 FABRIC_THREADS   := $(if $(filter 1 2 3 4 5 6 7 8,$(THREADS)),$(THREADS),8)
-FABRIC_PICTURE   := doc/images/cnoc_fabric_placed.png
+FABRIC_PICTURE   := doc/images/cnoc_fabric.png
 FABRIC_BUMPS     := signoff/cnoc_fabric.power.toml
 
-# The top reads every RTL file; the tile's own files give its ports while
-# it is a black box, and are left out once its timing view exists.
+# The tile enters the top's synthesis as its slow timing view alone. The
+# view's path is fixed, not found, because on a clean build it does not
+# exist yet when make reads this file, and the top was then synthesized
+# from the tile's RTL (fabric run 08).
 FABRIC_PACKAGES  := rtl/cnoc_pkg.sv rtl/fabric/cnoc_site_pkg.sv
-FABRIC_TILE_RTL  := $(sort $(wildcard rtl/tile/*.sv))
 FABRIC_OWN_RTL   := $(sort $(wildcard rtl/common/*.sv)) \
                     $(sort $(filter-out rtl/fabric/cnoc_site_pkg.sv,$(wildcard rtl/fabric/*.sv)))
 
 # Placed tile views from the tile flow
 FABRIC_TILE_LEF  := $(BUILD)/cnoc_tile/abstract/cnoc_tile.lef
-FABRIC_TILE_LIB  := $(firstword $(wildcard $(BUILD)/cnoc_tile/abstract/cnoc_tile_SS.lib \
-                                           $(BUILD)/cnoc_tile/abstract/cnoc_tile_ss.lib))
-FABRIC_RTL       := $(FABRIC_PACKAGES) $(FABRIC_OWN_RTL) $(if $(FABRIC_TILE_LIB),,$(FABRIC_TILE_RTL))
+FABRIC_TILE_LIB  := $(BUILD)/cnoc_tile/abstract/cnoc_tile_SS.lib
+FABRIC_TILE_VIEWS := $(BUILD)/cnoc_tile/abstract/views.done
+FABRIC_RTL       := $(FABRIC_PACKAGES) $(FABRIC_OWN_RTL)
 
 FABRIC_KIT       := flow/common/kit.tcl flow/common/kit_views.tcl
 FABRIC_SETTINGS  := flow/fabric/settings.tcl flow/fabric/site_table.tcl
@@ -84,7 +85,7 @@ FABRIC_SYNTH_SCRIPT := tools/fabric_synth.tcl
 FABRIC_SYNTH_INPUTS := $(FABRIC_RTL) $(FABRIC_SDC) $(FABRIC_SYNTH_SCRIPT) $(TOOLS_SYNTH_SCRIPT) $(FABRIC_KIT) \
                        $(FABRIC_TILE_LIB)
 
-$(FABRIC_DIR)/1_synth.stamp: fabric-stamp-check
+$(FABRIC_DIR)/1_synth.stamp: fabric-stamp-check $(FABRIC_TILE_VIEWS)
 	$(call FABRIC_STAMP,$@,$(FABRIC_SYNTH_INPUTS),$(FABRIC_TOP) $(FABRIC_RTL))
 
 $(FABRIC_DIR)/1_synth.v: $(FABRIC_DIR)/1_synth.stamp
@@ -138,7 +139,7 @@ fabric-place: $(FABRIC_DIR)/3_place.odb
 
 FABRIC_VIEWS      := flow/fabric/views.tcl flow/common/kit.tcl flow/common/kit_corners.tcl \
                      flow/common/timing_summary.tcl $(FABRIC_TILE_LEF) \
-                     $(wildcard $(BUILD)/cnoc_tile/abstract/cnoc_tile_SS.lib $(BUILD)/cnoc_tile/abstract/cnoc_tile_FF.lib)
+                     $(BUILD)/cnoc_tile/abstract/cnoc_tile_SS.lib $(BUILD)/cnoc_tile/abstract/cnoc_tile_FF.lib
 FABRIC_CTS_INPUTS := $(FABRIC_DIR)/3_place.def $(FABRIC_SDC) $(FABRIC_VIEWS) $(FABRIC_SETTINGS) flow/fabric/cts.tcl
 
 $(FABRIC_DIR)/4_cts.stamp: $(FABRIC_DIR)/3_place.odb fabric-stamp-check
@@ -155,7 +156,7 @@ fabric-cts: $(FABRIC_DIR)/4_cts.odb
 # Routing
 # ----------------------------------------------------------------------------
 
-FABRIC_ROUTE_INPUTS := $(FABRIC_DIR)/4_cts.def $(FABRIC_SDC) $(FABRIC_VIEWS) $(FABRIC_SETTINGS) flow/fabric/route.tcl \
+FABRIC_ROUTE_INPUTS := $(FABRIC_DIR)/4_cts.def $(FABRIC_SDC) $(FABRIC_VIEWS) $(FABRIC_SETTINGS) flow/fabric/route.tcl flow/fabric/detailed_route.tcl \
                        flow/fabric/tile_route_lef.py
 FABRIC_ROUTE_LEF    := $(FABRIC_DIR)/cnoc_tile_route.lef
 FABRIC_SLOT_SPACE   := 0.072
@@ -177,7 +178,7 @@ fabric-route: $(FABRIC_DIR)/5_route.odb
 # Repair on the routed database
 # ----------------------------------------------------------------------------
 
-FABRIC_ECO_INPUTS := $(FABRIC_DIR)/5_route.def $(FABRIC_SDC) $(FABRIC_VIEWS) $(FABRIC_SETTINGS) flow/fabric/eco.tcl \
+FABRIC_ECO_INPUTS := $(FABRIC_DIR)/5_route.def $(FABRIC_SDC) $(FABRIC_VIEWS) $(FABRIC_SETTINGS) flow/fabric/eco.tcl flow/fabric/detailed_route.tcl \
                      $(FABRIC_ROUTE_LEF)
 
 $(FABRIC_DIR)/5_eco.stamp: $(FABRIC_DIR)/5_route.odb fabric-stamp-check
@@ -195,7 +196,7 @@ fabric-eco: $(FABRIC_DIR)/5_eco.odb
 # ----------------------------------------------------------------------------
 
 FABRIC_TILE_GDS     := $(BUILD)/cnoc_tile/6_final.gds
-FABRIC_FINAL_INPUTS := $(FABRIC_DIR)/5_eco.def $(FABRIC_VIEWS) $(FABRIC_SETTINGS) flow/fabric/final.tcl \
+FABRIC_FINAL_INPUTS := $(FABRIC_DIR)/5_eco.def $(FABRIC_VIEWS) $(FABRIC_SETTINGS) flow/fabric/final.tcl flow/fabric/detailed_route.tcl \
                        flow/fabric/final_timing.tcl $(FABRIC_SDC) $(FABRIC_SDC_SHIFT) \
                        flow/fabric/gds_merge.py $(FABRIC_TILE_GDS) $(FABRIC_ROUTE_LEF)
 
@@ -237,10 +238,10 @@ fabric-bumps:
 # Picture
 # ----------------------------------------------------------------------------
 
-# Generated from the placed top by flow/fabric/picture.tcl (make fabric-picture)
-fabric-picture: $(FABRIC_DIR)/3_place.odb
+# Generated from the final top by flow/fabric/picture.tcl (make fabric-picture)
+fabric-picture: $(FABRIC_DIR)/6_final.gds
 	@mkdir -p $(dir $(FABRIC_PICTURE))
-	$(call FABRIC_RUN,picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FABRIC_DIR)/3_place.def \
-	    PICTURE_FILE=$(FABRIC_DIR)/3_place_full.png TILE_LEF=$(FABRIC_TILE_LEF) \
+	$(call FABRIC_RUN,picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FABRIC_DIR)/6_final.def \
+	    PICTURE_FILE=$(FABRIC_DIR)/6_final_full.png TILE_LEF=$(FABRIC_TILE_LEF) \
 	    openroad -no_splash -exit flow/fabric/picture.tcl)
-	convert $(FABRIC_DIR)/3_place_full.png -resize 900x900 -colors 64 $(FABRIC_PICTURE)
+	convert $(FABRIC_DIR)/6_final_full.png -resize 900x900 -colors 64 $(FABRIC_PICTURE)

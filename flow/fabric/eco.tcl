@@ -5,6 +5,7 @@
 source flow/fabric/views.tcl
 source flow/common/timing_summary.tcl
 source flow/fabric/settings.tcl
+source flow/fabric/detailed_route.tcl
 
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
@@ -42,11 +43,35 @@ foreach inst [$block getInsts] {
 # Electrical misses
 # ----------------------------------------------------------------------------
 
-# Drivers of the pins that break a slew or load limit get a stronger cell of
-# the same kind and flavour. Electrical repair is not run here, because on
-# routed wires it also buffers every net over a tile for sharper edges
-# (5,954 buffers on the first try, which broke setup by 164 ps).
-report_check_types -max_slew -max_capacitance -violators > $reports/5_eco_electrical_before.rpt
+# Electrical repair is not run here, because on routed wires it also
+# buffers every net over a tile for sharper edges (5,954 buffers on the
+# first try, which broke setup by 164 ps). Pins within 15% of their slew
+# limit count as misses here, because the wires that the router lays again
+# round a changed cell come out longer. Sign-off also takes slews on the
+# nets that a mode holds constant (the test_mode inverter drove 34 fF at
+# 0.52 ns), which timing here leaves without a transition, so the case
+# analysis is lifted for the list.
+set case_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $case_ports
+set_max_transition 272.0 [current_design]
+
+# Nets of the pins that break a slew or load limit, with their drivers
+proc missed_nets {report_file} {
+    report_check_types -max_slew -max_capacitance -violators > $report_file
+    set handle [open $report_file]
+    set nets [dict create]
+    foreach line [split [read $handle] "\n"] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+            continue
+        }
+        set pin [get_pins -quiet $pin_name]
+        if {$pin ne ""} {
+            dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+        }
+    }
+    close $handle
+    return [dict keys $nets]
+}
 
 proc stronger_master {name} {
     if {[regexp {^BUFx[0-9a-z]+_ASAP7_75t_(\w+)$} $name -> flavour]} {
@@ -61,41 +86,12 @@ proc stronger_master {name} {
     return ""
 }
 
-set report [open $reports/5_eco_electrical_before.rpt]
-set drivers [dict create]
-foreach line [split [read $report] "\n"] {
-    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
-        continue
-    }
-    set pin [get_pins -quiet $pin_name]
-    if {$pin eq ""} {
-        continue
-    }
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-    if {$driver ne ""} {
-        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-    }
-}
-close $report
-
-set resized 0
-foreach name [dict keys $drivers] {
-    set inst [$block findInst $name]
-    set master [stronger_master [[$inst getMaster] getName]]
-    if {$master eq "" || $master eq [[$inst getMaster] getName]} {
-        puts "eco: no stronger cell for $name ([[$inst getMaster] getName])"
-        continue
-    }
-    replace_cell [get_cells $name] $master
-    incr resized
-}
-puts "eco: [dict size $drivers] drivers of electrical misses, $resized given a stronger cell"
-
-# A net that still misses after that is split: its loads are halved along
-# the longer side of their box until no group holds more than the group
-# size, and each group gets its own buffer at its centre. The scan enable
-# leaves of the counter bank reach 65 flops over the strip and are too long
-# for any driver.
+# A net with many loads is split: its loads are halved along the longer
+# side of their box until no group holds more than the group size, and each
+# group gets its own buffer at its centre. On the scan enable leaves of the
+# counter bank, 65 flops over the strip, a stronger driver left the far
+# pins at 340 ps after the wires were laid again (fabric run 08), because
+# there the slew comes from the wire.
 set group_size   16
 set group_buffer BUFx6f_ASAP7_75t_R
 
@@ -119,37 +115,97 @@ proc split_groups {points limit} {
            [split_groups [lrange $sorted $half end] $limit]
 }
 
-report_check_types -max_slew -max_capacitance -violators > $reports/5_eco_electrical_resized.rpt
-set report [open $reports/5_eco_electrical_resized.rpt]
-set missed_nets [dict create]
-foreach line [split [read $report] "\n"] {
-    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
-        set pin [get_pins -quiet $pin_name]
-        if {$pin ne ""} {
-            dict set missed_nets [get_full_name [get_nets -of_objects $pin]] 1
-        }
-    }
-}
-close $report
-
-set dbu [$block getDbUnitsPerMicron]
-set split_buffers 0
-foreach net_name [dict keys $missed_nets] {
+proc split_net {net_name} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set loads [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction==input"]
-    if {[llength $loads] <= $group_size} {
-        puts "eco: $net_name misses with [llength $loads] loads and is left"
-        continue
-    }
     set points [lmap pin $loads {concat [list $pin] [pin_point $pin]}]
-    foreach group [split_groups $points $group_size] {
+    set count 0
+    foreach group [split_groups $points $::group_size] {
         set x [expr {double([tcl::mathfunc::round [expr ([join [lmap point $group {lindex $point 1}] +]) / [llength $group]]]) / $dbu}]
         set y [expr {double([tcl::mathfunc::round [expr ([join [lmap point $group {lindex $point 2}] +]) / [llength $group]]]) / $dbu}]
-        insert_buffer -buffer_cell $group_buffer -load_pins [lmap point $group {lindex $point 0}] \
+        insert_buffer -buffer_cell $::group_buffer -load_pins [lmap point $group {lindex $point 0}] \
             -location [list $x $y] -buffer_name eco_split -net_name eco_split
-        incr split_buffers
+        incr count
+    }
+    return $count
+}
+
+proc load_count {net_name} {
+    llength [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction==input"]
+}
+
+# Nets with more loads than a group are split at once, a port net that
+# misses gets a buffer after the port, and every other miss gets a
+# stronger driver of the same kind and flavour
+set split_buffers 0
+set drivers [dict create]
+set port_nets [dict create]
+foreach net_name [missed_nets $reports/5_eco_electrical_before.rpt] {
+    set net [get_nets $net_name]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[load_count $net_name] > $group_size && $driver ne ""} {
+        incr split_buffers [split_net $net_name]
+    } elseif {$driver ne ""} {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    } elseif {[get_ports -quiet -of_objects $net] ne ""} {
+        dict set port_nets $net_name 1
     }
 }
-puts "eco: [dict size $missed_nets] nets still missing, $split_buffers group buffers inserted"
+
+foreach net_name [dict keys $port_nets] {
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [get_nets $net_name] -buffer_name eco_port -net_name eco_port
+}
+
+set resized 0
+foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    set master [stronger_master [[$inst getMaster] getName]]
+    if {$master eq "" || $master eq [[$inst getMaster] getName]} {
+        puts "eco: no stronger cell for $name ([[$inst getMaster] getName])"
+        continue
+    }
+    # Corner buffers stay as placed: stronger ones did not fit their packed
+    # corners, and left 38 routing violations there
+    if {[$inst isDoNotTouch]} {
+        puts "eco: $name is kept from repair"
+        continue
+    }
+    replace_cell [get_cells $name] $master
+    incr resized
+}
+puts "eco: [dict size $drivers] drivers of electrical misses, $resized given a stronger cell"
+
+# A net that still misses after that is split as well
+foreach net_name [missed_nets $reports/5_eco_electrical_resized.rpt] {
+    if {[load_count $net_name] <= $group_size} {
+        puts "eco: $net_name misses with [load_count $net_name] loads and is left"
+        continue
+    }
+    incr split_buffers [split_net $net_name]
+}
+puts "eco: $split_buffers group buffers inserted"
+
+# An input that reaches logic with no buffer gets one after its port. Port
+# buffering in placement passed over presetn, which drives only the clear
+# pins of its synchronizer (fabric run 08).
+foreach port [all_inputs] {
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq ""} {
+        continue
+    }
+    set bare 0
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        if {![regexp {^BUFx} [get_property [get_cells -of_objects $pin] ref_name]]} {
+            set bare 1
+        }
+    }
+    if {$bare} {
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net $net -buffer_name eco_input -net_name eco_input
+        puts "eco: [get_full_name $port] gets a buffer after the port"
+    }
+}
+set_max_transition 320.0 [current_design]
+set_case_analysis 0 $case_ports
 
 # ----------------------------------------------------------------------------
 # Setup and hold
@@ -161,6 +217,32 @@ repair_timing -setup -setup_margin $fabric_eco_setup_margin_ps -sequence size
 if {min([worst_slack -min -corner SS], [worst_slack -min -corner FF]) < 0} {
     repair_timing -hold -hold_margin 0
 }
+
+# Sign-off measures hold at the input ports against a reference register
+# that it chooses from a slightly different set, 15.6 ps earlier at FF, and
+# read local 6's inputs 22.7 ps worse than here (-4.0 against +18.7 ps).
+# Every register fed from an input port with less than the port margin at
+# FF gets one buffer in front of it, where setup leaves room for it.
+set port_hold_margin  30.0
+set port_setup_margin 40.0
+set port_hold_buffers 0
+foreach corner {FF} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -from [all_inputs] -sort_by_slack \
+                      -group_path_count 5000 -endpoint_path_count 1 -slack_max $port_hold_margin] {
+        set endpoint [get_property $path endpoint]
+        if {[get_ports -quiet [get_full_name $endpoint]] ne ""} {
+            continue
+        }
+        set setup_path [lindex [find_timing_paths -path_delay max -corner SS -to $endpoint] 0]
+        if {$setup_path ne "" && [get_property $setup_path slack] < $port_setup_margin} {
+            puts "eco: [get_full_name $endpoint] keeps its hold, setup [get_property $setup_path slack] ps"
+            continue
+        }
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $endpoint -buffer_name eco_hold -net_name eco_hold
+        incr port_hold_buffers
+    }
+}
+puts "eco: $port_hold_buffers hold buffers in front of registers fed from input ports"
 
 # ----------------------------------------------------------------------------
 # Legalization of the changed cells
@@ -215,28 +297,7 @@ global_route -end_incremental
 # Detailed route of the touched nets
 # ----------------------------------------------------------------------------
 
-# The router reaches the tile pins through the abstract with pin slots, as
-# in the routing stage
-read_lef $::env(TILE_ROUTE_LEF)
-set tile_master  [[ord::get_db] findMaster cnoc_tile]
-set route_master [[ord::get_db] findMaster cnoc_tile_route]
-set tiles {}
-foreach inst [$block getInsts] {
-    if {[$inst getMaster] eq $tile_master} {
-        lappend tiles $inst
-        $inst swapMaster $route_master
-    }
-}
-
-detailed_route \
-    -output_drc $reports/5_eco_drc.rpt \
-    -bottom_routing_layer [lindex [split $fabric_signal_layers -] 0] \
-    -top_routing_layer $fabric_top_layer \
-    -verbose 1
-
-foreach inst $tiles {
-    $inst swapMaster $tile_master
-}
+route_on_tile_slots $reports/5_eco_drc.rpt eco
 
 write_db  $results/5_eco.odb
 write_def $results/5_eco.def

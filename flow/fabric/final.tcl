@@ -4,6 +4,7 @@
 
 source flow/fabric/views.tcl
 source flow/fabric/settings.tcl
+source flow/fabric/detailed_route.tcl
 
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
@@ -30,27 +31,12 @@ check_placement -verbose -report_file_name $reports/6_final_placement.rpt
 check_antennas -report_file $reports/6_final_antennas.rpt
 
 # The router's check sees the tiles through the routing view with its pin
-# slots, as detailed routing did, and the abstract comes back for the save
-read_lef $::env(TILE_ROUTE_LEF)
-set tile_master  [[ord::get_db] findMaster cnoc_tile]
-set route_master [[ord::get_db] findMaster cnoc_tile_route]
-set tiles {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getMaster] eq $tile_master} {
-        lappend tiles $inst
-        $inst swapMaster $route_master
-    }
-}
+# slots, as detailed routing did. An unreadable report counts as a failure,
+# never as zero.
+set tiles [tiles_to_route_view final]
 drt::check_drc -output_file $reports/6_final_drc.rpt
-foreach inst $tiles {
-    $inst swapMaster $tile_master
-}
-
-# Each marker starts with its rule name on a line of its own; an unreadable
-# report counts as a failure, never as zero
-set drc_report [open $reports/6_final_drc.rpt]
-set drc_markers [regexp -all -line {^\s*violation type:} [read $drc_report]]
-close $drc_report
+tiles_to_abstract $tiles
+set drc_markers [drc_markers $reports/6_final_drc.rpt]
 
 set block [ord::get_db_block]
 set unplaced {}

@@ -57,6 +57,39 @@ if len(tiles) != 8:
     sys.exit("gds_merge: %d tile instances, expected 8" % len(tiles))
 
 # ----------------------------------------------------------------------------
+# Tile placement
+# ----------------------------------------------------------------------------
+
+# The DEF reader places a tile before its layout is read, with an empty
+# outline, so a mirrored copy lands one tile height below its site. Each
+# copy is moved so that its outline starts at the DEF's location, as DEF
+# places a mirrored block.
+def_places = []
+with open(def_file) as handle:
+    for line in handle:
+        words = line.split()
+        if len(words) > 9 and words[0] == "-" and words[2] == "cnoc_tile":
+            def_places.append((int(words[6]), int(words[7]), words[9]))
+def_units = None
+with open(def_file) as handle:
+    for line in handle:
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            def_units = int(line.split()[3])
+            break
+if def_units is None or len(def_places) != 8:
+    sys.exit("gds_merge: the DEF gives %d tile places and units %s" % (len(def_places), def_units))
+wanted = sorted((round(x / def_units / layout.dbu), round(y / def_units / layout.dbu)) for x, y, _ in def_places)
+
+outline = layout.cell("cnoc_tile").bbox()
+for inst in tiles:
+    trans = inst.trans
+    turned = outline.transformed(db.Trans(trans.rot, trans.is_mirror(), 0, 0))
+    inst.trans = db.Trans(trans.rot, trans.is_mirror(), trans.disp.x - turned.left, trans.disp.y - turned.bottom)
+placed = sorted((inst.bbox().left, inst.bbox().bottom) for inst in tiles)
+if placed != wanted:
+    sys.exit("gds_merge: tile outlines %s differ from the DEF places %s" % (placed[:3], wanted[:3]))
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 
@@ -78,5 +111,5 @@ for metal in range(1, 10):
 writer = db.SaveLayoutOptions()
 writer.format = "GDS2"
 layout.write(gds_file, writer)
-print("gds_merge: %s, top cell %s, %d instances, %d tiles, %d pin shapes copied"
+print("gds_merge: %s, top cell %s, %d instances, %d tiles at their DEF places, %d pin shapes copied"
       % (gds_file, top.name, sum(1 for _ in top.each_inst()), len(tiles), copied))

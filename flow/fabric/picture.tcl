@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.tcl : layout picture of the placed fabric
+# picture.tcl : layout picture of the final fabric
 # ============================================================================
 
 source flow/common/kit.tcl

@@ -352,6 +352,16 @@ set corner_blockage [odb::dbBlockage_create $block [expr {round(($strip_west - 1
     [expr {round($row_1_top * $dbu)}] [expr {round($notch_x0 * $dbu)}] [expr {round($row_y(2) * $dbu)}]]
 $corner_blockage setSoft
 
+# The wires that leave local 6's fence westwards cross the bank's cells
+# packed against the fence edge, and detailed routing left its last shorts
+# on M2 in a column 2 to 3 um west of that edge over the strip's full
+# height (15 violations at x = 323.2 to 323.8 um, fabric run 08). A 3 um
+# band along the edge is kept free of cells for those wires.
+lassign [dict get $spot_boxes strip_east] fence_x0 fence_y0 - fence_y1
+set fence_blockage [odb::dbBlockage_create $block [expr {round(($fence_x0 - 3.0) * $dbu)}] \
+    [expr {round($fence_y0 * $dbu)}] [expr {round($fence_x0 * $dbu)}] [expr {round($fence_y1 * $dbu)}]]
+$fence_blockage setSoft
+
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------

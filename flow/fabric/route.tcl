@@ -5,6 +5,7 @@
 source flow/fabric/views.tcl
 source flow/common/timing_summary.tcl
 source flow/fabric/settings.tcl
+source flow/fabric/detailed_route.tcl
 
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
@@ -68,36 +69,8 @@ if {$setup_ss < $setup_gate || $hold_worst < 0} {
 
 check_antennas -report_file $reports/5_global_route_antennas.rpt
 
-# The tile abstract merges the metal along its edges into obstructions that
-# cover the M4 and M5 pins, and the router then finds no access point on
-# 4,883 of them. The tiles are routed on a copy of the abstract with a slot
-# cut round each pin and swapped back to the abstract afterwards.
-read_lef $::env(TILE_ROUTE_LEF)
-set tile_master  [[ord::get_db] findMaster cnoc_tile]
-set route_master [[ord::get_db] findMaster cnoc_tile_route]
-set tiles {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getMaster] eq $tile_master} {
-        lappend tiles $inst
-    }
-}
-foreach inst $tiles {
-    if {![$inst swapMaster $route_master]} {
-        error "route: [$inst getName] cannot take the routing view of the tile"
-    }
-}
-
-detailed_route \
-    -output_drc $reports/5_route_drc.rpt \
-    -bottom_routing_layer [lindex [split $fabric_signal_layers -] 0] \
-    -top_routing_layer $fabric_top_layer \
-    -verbose 1
-
+route_on_tile_slots $reports/5_route_drc.rpt route
 check_antennas -report_file $reports/5_route_antennas.rpt
-
-foreach inst $tiles {
-    $inst swapMaster $tile_master
-}
 
 # Written before extraction, which drops the router's patches
 write_db  $results/5_route.odb
