@@ -52,12 +52,16 @@ handoff: tile-final tile-abstract fabric-final
 signoff: handoff
 	signoff run signoff/cnoc_tile.toml --out $(BUILD)/signoff/cnoc_tile
 	signoff run signoff/cnoc_fabric.toml --out $(BUILD)/signoff/cnoc_fabric
-	$(MAKE) -k own-checks fabric-flat-timing tile-vt-share fabric-vt-share tile-check-floorplan fabric-check-floorplan
+	$(MAKE) -k own-checks fabric-flat-timing fabric-ir-per-copy tile-vt-share fabric-vt-share \
+	    tile-check-floorplan fabric-check-floorplan
 
 # Routed level gate: DRC markers and slack of the final stage
-.PHONY: tile-route-gate route-gate-case
+.PHONY: tile-route-gate fabric-route-gate route-gate-case
 tile-route-gate: tile-final
 	tclsh scripts/route_gate.tcl cnoc_tile $(BUILD)/cnoc_tile/reports
+
+fabric-route-gate: fabric-final
+	tclsh scripts/route_gate.tcl cnoc_fabric $(BUILD)/cnoc_fabric/reports
 
 route-gate-case:
 	! tclsh scripts/route_gate.tcl bad tests/cases/route_gate_bad > $(BUILD)/route_gate_case.log 2>&1

@@ -13,6 +13,7 @@ FCHK_LIMITS    := signoff/cnoc_fabric.limits.toml
 FCHK_SOURCES   := signoff/cnoc_tile.power.toml
 
 .PHONY: fabric-check-floorplan fabric-check-cases fabric-flat-timing fabric-ir-per-copy
+.PHONY: fabric-flat-timing-case fabric-ir-per-copy-case
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets
@@ -61,11 +62,11 @@ FCHK_TIMING_DIR := $(FCHK_DIR)/flat_timing
 FCHK_MODES      := func shift
 FCHK_CORNERS    := SS FF
 
-# $(1): mode, $(2): corner
+# $(1): mode, $(2): corner, $(3): tile parasitics, $(4): report folder
 FCHK_FLAT_RUN = FLAT_TOP_NETLIST=$(FCHK_FABRIC)/6_final.v FLAT_TOP_SPEF=$(FCHK_FABRIC)/6_final.spef \
-                FLAT_TILE_NETLIST=$(FCHK_TILE)/6_final.v FLAT_TILE_SPEF=$(FCHK_TILE)/6_final.spef \
+                FLAT_TILE_NETLIST=$(FCHK_TILE)/6_final.v FLAT_TILE_SPEF=$(3) \
                 FLAT_SDC=constraints/cnoc_fabric_$(1).sdc FLAT_MODE=$(1) FLAT_CORNER=$(2) \
-                FLAT_REPORTS=$(FCHK_TIMING_DIR) FLAT_THREADS=$(FCHK_THREADS) \
+                FLAT_REPORTS=$(4) FLAT_THREADS=$(FCHK_THREADS) \
                 $(TOOLS_PNR_RUN) scripts/flat_timing.tcl
 
 fabric-flat-timing:
@@ -74,7 +75,7 @@ fabric-flat-timing:
 	for mode in $(FCHK_MODES); do \
 	    for corner in $(FCHK_CORNERS); do \
 	        log=$(FCHK_TIMING_DIR)/$${mode}_$$corner.log; \
-	        $(call FCHK_FLAT_RUN,$$mode,$$corner) > $$log 2>&1; \
+	        $(call FCHK_FLAT_RUN,$$mode,$$corner,$(FCHK_TILE)/6_final.spef,$(FCHK_TIMING_DIR)) > $$log 2>&1; \
 	        status=$$?; \
 	        grep '^flat_timing' $$log || tail -n 5 $$log; \
 	        if [ $$status -ne 0 ] || ! grep -q '^flat_timing: PASS' $$log; then failed=1; fi; \
@@ -83,20 +84,51 @@ fabric-flat-timing:
 	if [ $$failed -ne 0 ]; then echo "fabric-flat-timing: FAIL, see $(FCHK_TIMING_DIR)"; exit 1; fi
 	@echo "fabric-flat-timing: PASS"
 
+# The bad case gives the tile's parasitics with their first net alone, so
+# that the other nets inside the copies are left unannotated
+FCHK_FLAT_CASE := $(FCHK_DIR)/flat_timing_case
+
+fabric-flat-timing-case:
+	@mkdir -p $(FCHK_FLAT_CASE)
+	@awk '/^\*D_NET/ { nets++ } nets < 2' $(FCHK_TILE)/6_final.spef > $(FCHK_FLAT_CASE)/tile_one_net.spef
+	@! $(call FCHK_FLAT_RUN,func,SS,$(FCHK_FLAT_CASE)/tile_one_net.spef,$(FCHK_FLAT_CASE)) \
+	    > $(FCHK_FLAT_CASE)/func_SS.log 2>&1
+	@grep -q '^flat_timing: func SS: .* [1-9][0-9]* unannotated' $(FCHK_FLAT_CASE)/func_SS.log && \
+	    grep -q '^flat_timing: FAIL: func SS' $(FCHK_FLAT_CASE)/func_SS.log || \
+	    { echo "fabric-flat-timing-case: FAIL: the check did not reject the case for its reason, see $(FCHK_FLAT_CASE)"; exit 1; }
+	@grep '^flat_timing' $(FCHK_FLAT_CASE)/func_SS.log
+	@echo "fabric-flat-timing-case: the flat timing check rejected the tile parasitics with one net"
+
 # ----------------------------------------------------------------------------
 # Static drop of each tile copy
 # ----------------------------------------------------------------------------
 
 FCHK_IR_DIR       := $(FCHK_DIR)/ir_per_copy
+FCHK_IR_THREADS   := 2
 FCHK_SIGNOFF      ?= $(BUILD)/signoff/cnoc_fabric
 FCHK_TILE_SIGNOFF ?= $(BUILD)/signoff/cnoc_tile
 
-# Nine power analyses of the tile in one session take about 25 minutes
+# Ten power analyses of the tile in one session take about 11 minutes at two threads
 fabric-ir-per-copy:
 	@mkdir -p $(FCHK_IR_DIR)
 	@IR_SIGNOFF=$(FCHK_SIGNOFF) IR_TILE_SIGNOFF=$(FCHK_TILE_SIGNOFF) IR_TILE_DEF=$(FCHK_TILE)/6_final.def \
 	    IR_TILE_SPEF=$(FCHK_TILE)/6_final.spef IR_LIMITS=signoff/cnoc_tile.limits.toml IR_REPORTS=$(FCHK_IR_DIR) \
-	    openroad -no_splash -exit scripts/ir_per_copy.tcl > $(FCHK_IR_DIR)/ir_per_copy.log 2>&1; \
+	    openroad -no_splash -threads $(FCHK_IR_THREADS) -exit scripts/ir_per_copy.tcl > $(FCHK_IR_DIR)/ir_per_copy.log 2>&1; \
 	status=$$?; \
-	grep '^ir_per_copy\|^copy \|^u_tile\|^own ' $(FCHK_IR_DIR)/ir_per_copy.log || tail -n 5 $(FCHK_IR_DIR)/ir_per_copy.log; \
+	grep '^ir_per_copy\|^copy \|^u_tile\|^own' $(FCHK_IR_DIR)/ir_per_copy.log || tail -n 5 $(FCHK_IR_DIR)/ir_per_copy.log; \
 	test $$status -eq 0 && grep -q '^ir_per_copy: PASS' $(FCHK_IR_DIR)/ir_per_copy.log
+
+# The bad case is a fabric activity with a line that gives no duty
+FCHK_IR_CASE     := tests/cases/ir_per_copy_bad
+FCHK_IR_CASE_DIR := $(FCHK_DIR)/ir_per_copy_case
+
+fabric-ir-per-copy-case:
+	@mkdir -p $(FCHK_IR_CASE_DIR)
+	@! IR_SIGNOFF=$(FCHK_IR_CASE)/fabric IR_TILE_SIGNOFF=$(FCHK_IR_CASE)/tile IR_TILE_DEF=$(FCHK_IR_CASE)/tile/6_final.def \
+	    IR_TILE_SPEF=$(FCHK_IR_CASE)/tile/6_final.spef IR_LIMITS=signoff/cnoc_tile.limits.toml IR_REPORTS=$(FCHK_IR_CASE_DIR) \
+	    openroad -no_splash -exit scripts/ir_per_copy.tcl > $(FCHK_IR_CASE_DIR)/ir_per_copy.log 2>&1
+	@grep -q '^ir_per_copy: FAIL: unparsed line in $(FCHK_IR_CASE)/fabric/activity/activity.tcl: .*u_tile0.loc_in_head' \
+	    $(FCHK_IR_CASE_DIR)/ir_per_copy.log || \
+	    { echo "fabric-ir-per-copy-case: FAIL: the check did not reject the case for its reason, see $(FCHK_IR_CASE_DIR)"; exit 1; }
+	@grep '^ir_per_copy' $(FCHK_IR_CASE_DIR)/ir_per_copy.log
+	@echo "fabric-ir-per-copy-case: the per-copy drop check rejected the activity line without a duty"

@@ -38,19 +38,22 @@ step "tile floorplan targets" make tile-check-floorplan tile-vt-share
 step "tile early" signoff run signoff/cnoc_tile.toml --early build/cnoc_tile/3_place.def --out "$out/tile_early"
 step "tile equivalence" make tile-equiv
 
-# Fabric flow at full size, as far as it goes
-step "fabric flow" make fabric-place
+# Fabric flow at full size, through detailed routing
+step "fabric flow" make fabric-final
+step "fabric route gate" make fabric-route-gate
 step "fabric floorplan targets" make fabric-check-floorplan fabric-vt-share fabric-bumps
 step "fabric early" signoff run signoff/cnoc_fabric.toml --early build/cnoc_fabric/3_place.def --out "$out/fabric_early"
 step "fabric equivalence" make fabric-equiv
+step "fabric flat timing" make fabric-flat-timing
 
 # Own checks shown failing on their bad inputs
-step "own check cases" make tile-check-cases fabric-check-cases route-gate-case tile-equiv-case
+step "own check cases" make tile-check-cases fabric-check-cases route-gate-case tile-equiv-case \
+  fabric-flat-timing-case fabric-ir-per-copy-case
 
-# Function: RTL, benches, mutants; after the flows, so the benches run on an
-# idle machine and keep to their time
-step "tile function" signoff run signoff/cnoc_tile.toml --only lock,design,bench,mutants --out "$out/tile_function"
-step "fabric function" signoff run signoff/cnoc_fabric.toml --only lock,design,bench,mutants --out "$out/fabric_function"
+# Function: RTL, benches, coverage, mutants; after the flows, so the benches
+# run on an idle machine and keep to their time
+step "tile function" signoff run signoff/cnoc_tile.toml --only lock,design,bench,coverage,mutants --out "$out/tile_function"
+step "fabric function" signoff run signoff/cnoc_fabric.toml --only lock,design,bench,coverage,mutants --out "$out/fabric_function"
 
 echo
 if [ "$failed" -gt 0 ]; then
