@@ -1,4 +1,34 @@
 name,figure,value
+cnoc_fabric,bench_cycles,12875
+cnoc_fabric,bench_hop_latency_cycles,6
+cnoc_fabric,bench_inject_rate_min,0.5808
+cnoc_fabric,bench_inject_rate_r0,0.5954
+cnoc_fabric,bench_inject_rate_r1,0.5866
+cnoc_fabric,bench_inject_rate_r2,0.5952
+cnoc_fabric,bench_inject_rate_r3,0.5944
+cnoc_fabric,bench_inject_rate_r4,0.5917
+cnoc_fabric,bench_inject_rate_r5,0.5958
+cnoc_fabric,bench_inject_rate_r6,0.5951
+cnoc_fabric,bench_inject_rate_r7,0.5808
+cnoc_fabric,bench_r2_flits_r0,1904
+cnoc_fabric,bench_r2_flits_r1,1876
+cnoc_fabric,bench_r2_flits_r2,1768
+cnoc_fabric,bench_r2_flits_r3,1760
+cnoc_fabric,bench_virus_from_ns,518
+cnoc_fabric,bench_virus_to_ns,9398
+cnoc_fabric,cell_area_um2,6813
+cnoc_fabric,core_area_um2,137935
+cnoc_fabric,die_area_um2,138738
+cnoc_fabric,excepted_endpoints,616
+cnoc_fabric,exceptions,20
+cnoc_fabric,hold_slack_ns,0.006766
+cnoc_fabric,max_delays_ns,10.7407
+cnoc_fabric,period_ns,0.7407
+cnoc_fabric,power_mw,247.495
+cnoc_fabric,setup_slack_ns,0.032997
+cnoc_fabric,synth_cells,27887
+cnoc_fabric,timed_endpoints,46629
+cnoc_fabric,wire_length_um,1.00146e+06
 cnoc_tile,bench_congestion_react_cycles,2
 cnoc_tile,bench_cycles,4389
 cnoc_tile,bench_router_gbps,864
