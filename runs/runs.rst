@@ -17,9 +17,13 @@ cnoc_fabric_03_place               placement              -263.7    -17,792    +
 cnoc_fabric_04_congestion          placement              +35.1     0.0        +16.5      0         n/a    6,160
 cnoc_fabric_05_cts                 clock tree             +1.3      0.0        +10.0      226       n/a    6,665
 cnoc_fabric_06_route               detailed route (fail)  -58.7     -1,128     +10.1      0         4      n/a
+cnoc_fabric_07_route               detailed route         -4.8      n/a        +6.9       0         0      n/a
+cnoc_fabric_08_signoff             sign-off (fail)        +33.0     0.0        +6.8       0         0      6,813
+cnoc_fabric_09_abstract            global route (fail)    -176.9    -3,767     +16.7      39        n/a    n/a
 cnoc_tile_02_synthesis             synthesis              n/a       n/a        n/a        n/a       n/a    5,311
 cnoc_tile_03_place                 placement              +12.9     0.0        +4.4       0         n/a    6,516
 cnoc_tile_04_cts                   clock tree             +25.1     0.0        +12.1      n/a       n/a    7,223
 cnoc_tile_05_route                 detailed route         +24.7     0.0        +10.3      0         0      7,403
 cnoc_tile_06_signoff               sign-off (fail)        +27.4     0.0        +9.4       0         0      7,403
+cnoc_tile_07_signoff               sign-off (pass)        +27.4     0.0        +9.4       0         0      7,403
 =================================  =====================  ========  =========  =========  ========  =====  ==========
