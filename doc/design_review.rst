@@ -101,8 +101,10 @@ model runs by model and run name, and layout runs by their run record.
        04 and 05). After the clock tree it overflowed by 226 tracks near the
        strip corner (fabric run 05), because the counter bank's region kept
        the clock buffers out of the strip. With the region lifted for the
-       tree, global routing has no overflow (fabric run 06). Detailed routing
-       ends with 4 shorts beside tile (2,1), so this item stays open.
+       tree, global routing has no overflow (fabric run 06). Fabric run 08
+       routes with no router violation and meets timing, but sign-off finds
+       622 routing faults against the tile abstract and 10 V4 markers at the
+       tiles' edges, so this item stays open.
    * - R8
      - The tile's power came from a router-bench permutation, and the drop along
        M6 between the top's M7 straps (about 0.29%) was counted at neither
@@ -111,11 +113,13 @@ model runs by model and run name, and layout runs by their run record.
      - The router bench's workload replays the virus as one tile sees it, and
        the tile's IR analysis is fed only where the top's M7 straps cross its
        M6 pins (specification, section 10).
-     - Tile run 06 takes 25.2 mW from router bench ``workload`` and gives a
-       worst drop of 0.683% (limit 0.7%) fed at the 133 VDD and 144 VSS
-       crossings. The
-       top's IR, the per-copy drop script and the table before and after the
-       hot-spot fixes have not been run, because the top is not yet routed.
+     - Tile run 07 takes 25.2 mW from router bench ``workload`` and gives a
+       worst drop of 0.682% (limit 0.7%) fed at the 133 VDD and 144 VSS
+       crossings. Under the fabric virus every copy stays within 0.552% on
+       VDD and 0.644% on VSS (fabric run 08, per-copy script). The top's own
+       drop is 6.29% on VDD and 6.12% on VSS against 1.7% (fabric run 08),
+       the first "before" figures; no hot-spot fix has run yet, so this item
+       stays open.
    * - R9
      - A 12-input round-robin VC arbiter, the credit check and both switch
        arbiter stages in series are about 17 levels, 650 ps in SLVT, more than

@@ -165,9 +165,11 @@ to M7, and the tiles use M1 to M6. The static drop budget is 1.7% of the
 supply in the top and 0.7% in each tile at virus power, which the
 Chartreuse-NOC specification, section 10.2, derives from the limit of 3% at
 1.25 times virus power. The budget holds only with every bump of the
-pattern connected. The tile's worst drop is 0.683% when it is fed only where
-the top's M7 straps cross its M6 pins (tile run 06). The top's drop has not
-been measured yet.
+pattern connected. The tile's worst drop is 0.682% when it is fed only where
+the top's M7 straps cross its M6 pins (tile run 07), and every copy stays
+within 0.644% under the fabric virus (fabric run 08). The top's own drop is
+6.29% on VDD and 6.12% on VSS (fabric run 08), which misses the budget and
+is open.
 
 9. Hand-off views
 =================
@@ -180,8 +182,8 @@ checkout and copies the views listed in the following table into
 View        Tile (``cnoc_tile``)                   Fabric (``cnoc_fabric``)
 ==========  =====================================  =====================================
 GDS         routed tile                            fabric with the eight tiles merged
-LEF         abstract with the pin frame            not built yet
-Liberty     SS, TT and FF timing views             not built yet
+LEF         abstract with the pin frame            not built
+Liberty     SS, TT and FF timing views             not built
 Netlist     layout netlist with scan               layout netlist with scan, tiles as
                                                    instances
 SPEF        extracted at one RC corner             extracted at one RC corner, tiles as
@@ -191,8 +193,6 @@ SDC         ``func`` and ``shift``                 ``func`` and ``shift``
 
 The tile's timing views are written from the routed tile with its clock
 tree, one corner per session, from an SDC without driving cells, so that the
-clock-to-output arcs of each corner are its own. The tile's views exist and
-were used by fabric run 05. The fabric's views need the final stage of the
-top, which has not run, because the top's route stops in global routing
-(fabric run 05), so ``make handoff`` has not yet completed. No rule builds a
-LEF or Liberty view of the fabric yet.
+clock-to-output arcs of each corner are its own. ``make handoff`` completes
+on both levels from a clean checkout (fabric run 08). No rule builds a LEF or
+Liberty view of the fabric, since the fabric is the top of this repository.

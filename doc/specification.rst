@@ -840,19 +840,27 @@ At 1.25 x virus      3.0        21.0
 The tile's power comes from the router bench's workload run, which replays
 the fabric virus as one tile sees it, and a project script gives each tile
 copy's drop from its own activity in the fabric virus run. The measured
-drops are listed in the following table. Neither the top's drop nor the
-per-copy drops have been measured yet, because the top is not routed.
+drops are listed in the following table.
 
 ==================================================  ============  ============  ==============
-Analysis (tile run 06, 25.2 mW)                     VDD (mV)      VSS (mV)      Worst (%)
+Analysis                                            VDD (%)       VSS (%)       Limit (%)
 ==================================================  ============  ============  ==============
-Tile fed along its whole M6 pins                    3.44          3.93          0.56
-Tile fed at the M7 crossings only                   4.09          4.78          0.683
+Tile fed along its whole M6 pins (tile run 06)      0.49          0.56          0.7
+Tile fed at the M7 crossings only (tile run 07)     0.584         0.682         0.7
+Tile copies under the fabric virus (fabric run 08)  0.500-0.552   0.583-0.644   0.7
+Top under the fabric virus (fabric run 08)          6.29          6.12          1.7
 ==================================================  ============  ============  ==============
 
-Only the second analysis follows the rule of section 10.1, and it is within
-the tile's 0.7% by 0.017 points. Its worst points lie outside the last M6
-strap, where current runs along the M1 and M2 rails (tile run 06). Straps added over
+Only the analyses fed at the crossings follow the rule of section 10.1, and
+the tile is within its 0.7% by 0.018 points. Its worst points lie outside the
+last M6 strap, where current runs along the M1 and M2 rails (tile run 06).
+A copy's drop is the tile's own drop scaled by the ratio of the copy's power
+to the tile's own, each found from activity on the tile's input ports alone,
+so it keeps the tile's own current map. The top misses its budget at the
+dense local-port fences and port buffers in the margins, where the top's
+cells reach the M7 straps through the M1 and M2 rails alone (fabric run 08).
+Whether straps on lower layers or wider fences cure those spots has not been
+analysed yet. Straps added over
 the crossbar and FIFOs compete for the M5 and M6 tracks the crossbar needs,
 so hot-spot fixes are judged against routing congestion and clock-buffer
 clustering.
