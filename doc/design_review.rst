@@ -181,8 +181,9 @@ simulator, and the four-state set adds the workload from a random start
 state. Every fabric bench run passes in the two-state simulator on the
 current RTL. The fabric bench's four-state runs passed on the RTL before
 the pipelined counter bank and have not been repeated since. A complete
-``make model`` in one call, at 2 threads with a limit of 900 s, passed all
-17 runs, and both R2 fault runs ended in the expected deadlock. Its
-``link_ring`` run took 814 s at that thread count, over the five-minute
-limit of a model run, so ``make model`` at 2 threads with its own 300 s
-limit would stop there (Murphi models of the link protocol, section 3).
+``make model`` at its default of 8 threads and its 300 s limit per run
+passed all 17 runs in 380 s, with both R2 fault runs ending in the expected
+deadlock. Its longest run, ``link_ring``, took 145 s of 7,257,105 states
+while the CI flow ran beside it. At 2 threads the same run took 814 s, over
+the five-minute limit of a model run (Murphi models of the link protocol,
+section 3).
