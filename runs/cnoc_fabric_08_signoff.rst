@@ -146,6 +146,10 @@ every chain of both levels (37 in the top, 4 in the tile, 3,224 cycles at
 10 ns), and the four-state check found no unknown control output after reset
 at either level, on RTL and final netlists.
 
+``bash .ci/run`` on a clean clone of the landing rebuilt both levels in
+36 minutes at 8 threads, passed its 14 steps, and its fabric flow gave a
+final netlist equal byte for byte to that of 08c.
+
 Not run or not met: the top's drop, its routing against the tile abstract
 and the V4 markers are open in ``signoff/pending``. DRC ran on 282 of the
 die's 1,406 windows.

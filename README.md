@@ -87,5 +87,7 @@ committed.
 | `make own-checks` | scan shift through every chain and the four-state reset check |
 | `make model` | the Murphi models of the link protocol (outside CI) |
 
+`make ci` ran in 36 minutes from a clean clone at 8 threads, against an aim
+of 30, and its fabric flow gave the same final netlist as fabric run 08.
 Known misses that `signoff` reports are listed with their figures in
 [signoff/pending](signoff/pending).
