@@ -60,3 +60,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_hop_latency_cycles"
 max = 6
+
+[[goal]]
+figure = "die_area_um2"
+max = 138739

@@ -28,3 +28,7 @@ min = 855.0
 [[goal]]
 figure = "bench_congestion_react_cycles"
 max = 6
+
+[[goal]]
+figure = "die_area_um2"
+max = 10527
