@@ -53,7 +53,7 @@ signoff: handoff
 	signoff run signoff/cnoc_tile.toml --out $(BUILD)/signoff/cnoc_tile
 	signoff run signoff/cnoc_fabric.toml --out $(BUILD)/signoff/cnoc_fabric
 	$(MAKE) -k own-checks fabric-flat-timing fabric-ir-per-copy tile-vt-share fabric-vt-share \
-	    tile-check-floorplan fabric-check-floorplan
+	    tile-check-floorplan fabric-check-floorplan tile-final-targets fabric-final-targets
 
 # Routed level gate: DRC markers and slack of the final stage
 .PHONY: tile-route-gate fabric-route-gate route-gate-case

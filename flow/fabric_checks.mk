@@ -28,6 +28,12 @@ fabric-check-floorplan:
 	@test -r $(FCHK_PLACED) || { echo "fabric-check-floorplan: FAIL: no placed DEF $(FCHK_PLACED)"; exit 1; }
 	@$(call FCHK_FLOORPLAN,$(FCHK_PLACED),$(FCHK_SETTINGS)) | grep -v '^\[INFO ODB'; test $${PIPESTATUS[0]} -eq 0
 
+# Targets measured again on the final layout, after repair and ECO
+.PHONY: fabric-final-targets
+fabric-final-targets:
+	tclsh scripts/vt_share.tcl $(FCHK_FABRIC)/6_final.def 32 cnoc_tile
+	$(MAKE) --no-print-directory fabric-check-floorplan FCHK_PLACED=$(FCHK_FABRIC)/6_final.def
+
 # The bad case moves u_tile1, turns u_tile4 and puts signals on M8. The
 # target fails if the check passes, stops early, or misses one of the three.
 FCHK_BAD_SITES    := tests/cases/cnoc_fabric_bad_sites.tcl

@@ -227,6 +227,13 @@ tile-vt-share: $(TILE_DIR)/3_place.def
 	tclsh scripts/vt_share.tcl $(TILE_DIR)/1_synth.v
 	tclsh scripts/vt_share.tcl $(TILE_DIR)/3_place.def
 
+# Targets measured again on the final layout, after repair and ECO
+.PHONY: tile-final-targets
+tile-final-targets: $(TILE_DIR)/6_final.def
+	tclsh scripts/vt_share.tcl $(TILE_DIR)/6_final.def
+	@$(call TILE_CHECK_FLOORPLAN,$(TILE_DIR)/6_final.def,$(TILE_DIR)/2_floorplan.def,flow/tile/settings.tcl) \
+	    | grep -v '^\[INFO ODB'; test $${PIPESTATUS[0]} -eq 0
+
 # $(1): placed DEF, $(2): floorplan DEF, $(3): settings
 TILE_CHECK_FLOORPLAN = CHECK_PLACED=$(1) CHECK_FLOORPLAN=$(2) CHECK_SETTINGS=$(3) \
                        CHECK_LIMITS=signoff/cnoc_tile.limits.toml openroad -no_splash -exit scripts/check_floorplan.tcl

@@ -660,6 +660,7 @@ verdict pin_layers [expr {[llength $high_pins] == 0 && $bump_pins > 0}] \
 # Layers above the signal limit carry supply alone, both nets on each
 set supply_layers [dict create]
 set high_wires 0
+set wire_decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     set supply [expr {[$net getSigType] in {POWER GROUND}}]
     foreach swire [$net getSWires] {
@@ -675,13 +676,15 @@ foreach net [$block getNets] {
             }
         }
     }
-    if {!$supply && [$net getWire] ne "NULL"} {
-        foreach shape [[$net getWire] getShapes] {
-            if {[$shape isVia]} {
-                continue
-            }
-            if {[level [[$shape getTechLayer] getName]] > [level $top_layer]} {
+    # Signal wires, read path by path; the decoder gives each entry's layer
+    set wire [$net getWire]
+    if {!$supply && $wire ne "NULL"} {
+        $wire_decoder begin $wire
+        for {set entry 0} {$entry < [$wire count]} {incr entry} {
+            $wire_decoder next
+            if {[level [[$wire_decoder getLayer] getName]] > [level $top_layer]} {
                 incr high_wires
+                break
             }
         }
     }
