@@ -53,7 +53,8 @@ signoff: handoff
 	signoff run signoff/cnoc_tile.toml --out $(BUILD)/signoff/cnoc_tile
 	signoff run signoff/cnoc_fabric.toml --out $(BUILD)/signoff/cnoc_fabric
 	$(MAKE) -k own-checks fabric-flat-timing fabric-ir-per-copy tile-vt-share fabric-vt-share \
-	    tile-check-floorplan fabric-check-floorplan tile-final-targets fabric-final-targets
+	    tile-check-floorplan fabric-check-floorplan tile-final-targets fabric-final-targets \
+	    tile-clock-slew fabric-clock-slew
 
 # Routed level gate: DRC markers and slack of the final stage
 .PHONY: tile-route-gate fabric-route-gate route-gate-case
@@ -66,3 +67,26 @@ fabric-route-gate: fabric-final
 route-gate-case:
 	! tclsh scripts/route_gate.tcl bad tests/cases/route_gate_bad > $(BUILD)/route_gate_case.log 2>&1
 	grep -q '^route_gate: FAIL: bad has 3 unlisted misses' $(BUILD)/route_gate_case.log
+
+# Worst-path excerpts of the whole sign-off runs and the flat timing run
+EXCERPT_RUNS ?= $(BUILD)/signoff/cnoc_tile $(BUILD)/signoff/cnoc_fabric
+EXCERPT_FLAT ?= $(BUILD)/fabric_checks/flat_timing
+EXCERPT_OUT  ?= runs/timing
+
+.PHONY: timing-excerpts timing-excerpts-case
+timing-excerpts:
+	python3 scripts/timing_excerpts.py --out $(EXCERPT_OUT) $(addprefix --run ,$(EXCERPT_RUNS)) --flat $(EXCERPT_FLAT)
+
+# The bad case is a run whose setup report stops before the slack line
+timing-excerpts-case:
+	@mkdir -p $(BUILD)
+	@rm -rf $(BUILD)/timing_excerpts_case
+	@! python3 scripts/timing_excerpts.py --out $(BUILD)/timing_excerpts_case \
+	    --run tests/cases/timing_excerpts_bad > $(BUILD)/timing_excerpts_case.log 2>&1
+	@grep -q '^timing_excerpts: FAIL: .*/timing/func/SS/setup.rpt: last path has no slack line' \
+	    $(BUILD)/timing_excerpts_case.log || \
+	    { echo "timing-excerpts-case: FAIL: the cut report was not rejected, see $(BUILD)/timing_excerpts_case.log"; exit 1; }
+	@test ! -e $(BUILD)/timing_excerpts_case || \
+	    { echo "timing-excerpts-case: FAIL: excerpts were written from the cut report"; exit 1; }
+	@cat $(BUILD)/timing_excerpts_case.log
+	@echo "timing-excerpts-case: the generator rejected the cut report"

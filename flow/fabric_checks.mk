@@ -14,6 +14,7 @@ FCHK_SOURCES   := signoff/cnoc_tile.power.toml
 
 .PHONY: fabric-check-floorplan fabric-check-cases fabric-flat-timing fabric-ir-per-copy
 .PHONY: fabric-flat-timing-case fabric-ir-per-copy-case
+.PHONY: fabric-clock-slew
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets
@@ -65,8 +66,6 @@ fabric-check-cases:
 # One session for each mode and corner; every session reads both levels'
 # final netlists and parasitics, the tile's once for each copy
 FCHK_TIMING_DIR := $(FCHK_DIR)/flat_timing
-FCHK_MODES      := func shift
-FCHK_CORNERS    := SS FF
 
 # $(1): mode, $(2): corner, $(3): tile parasitics, $(4): report folder
 FCHK_FLAT_RUN = FLAT_TOP_NETLIST=$(FCHK_FABRIC)/6_final.v FLAT_TOP_SPEF=$(FCHK_FABRIC)/6_final.spef \
@@ -76,19 +75,7 @@ FCHK_FLAT_RUN = FLAT_TOP_NETLIST=$(FCHK_FABRIC)/6_final.v FLAT_TOP_SPEF=$(FCHK_F
                 $(TOOLS_PNR_RUN) scripts/flat_timing.tcl
 
 fabric-flat-timing:
-	@mkdir -p $(FCHK_TIMING_DIR)
-	@failed=0; \
-	for mode in $(FCHK_MODES); do \
-	    for corner in $(FCHK_CORNERS); do \
-	        log=$(FCHK_TIMING_DIR)/$${mode}_$$corner.log; \
-	        $(call FCHK_FLAT_RUN,$$mode,$$corner,$(FCHK_TILE)/6_final.spef,$(FCHK_TIMING_DIR)) > $$log 2>&1; \
-	        status=$$?; \
-	        grep '^flat_timing' $$log || tail -n 5 $$log; \
-	        if [ $$status -ne 0 ] || ! grep -q '^flat_timing: PASS' $$log; then failed=1; fi; \
-	    done; \
-	done; \
-	if [ $$failed -ne 0 ]; then echo "fabric-flat-timing: FAIL, see $(FCHK_TIMING_DIR)"; exit 1; fi
-	@echo "fabric-flat-timing: PASS"
+	$(call CORNER_SESSIONS,fabric-flat-timing,$(FCHK_TIMING_DIR),$(call FCHK_FLAT_RUN,$$mode,$$corner,$(FCHK_TILE)/6_final.spef,$(FCHK_TIMING_DIR)),flat_timing)
 
 # The bad case gives the tile's parasitics with their first net alone, so
 # that the other nets inside the copies are left unannotated
@@ -104,6 +91,26 @@ fabric-flat-timing-case:
 	    { echo "fabric-flat-timing-case: FAIL: the check did not reject the case for its reason, see $(FCHK_FLAT_CASE)"; exit 1; }
 	@grep '^flat_timing' $(FCHK_FLAT_CASE)/func_SS.log
 	@echo "fabric-flat-timing-case: the flat timing check rejected the tile parasitics with one net"
+
+# ----------------------------------------------------------------------------
+# Clock-tree slew of the top
+# ----------------------------------------------------------------------------
+
+# The top's tree ends at the tile clock pins, whose load comes from the
+# abstract's Liberty of the same corner. The tile's own tree is read by
+# tile-clock-slew. CORNER_SESSIONS comes from flow/tile.mk.
+FCHK_SLEW_DIR     := $(FCHK_DIR)/clock_slew
+FCHK_SLEW_THREADS := 2
+
+# $(1): mode, $(2): corner
+FCHK_SLEW_RUN = SLEW_DEF=$(FCHK_FABRIC)/6_final.def SLEW_SPEF=$(FCHK_FABRIC)/6_final.spef \
+                SLEW_BLOCK_LEF=$(FCHK_TILE_LEF) SLEW_BLOCK_LIB=$(dir $(FCHK_TILE_LEF))cnoc_tile_$(2).lib \
+                SLEW_SDC=constraints/cnoc_fabric_$(1).sdc SLEW_MODE=$(1) SLEW_CORNER=$(2) SLEW_CLOCK=clk \
+                SLEW_SETTINGS=$(FCHK_SETTINGS) SLEW_LIMIT_NAME=fabric_clock_slew_ps SLEW_REPORTS=$(FCHK_SLEW_DIR) \
+                openroad -no_splash -threads $(FCHK_SLEW_THREADS) -exit scripts/clock_slew.tcl
+
+fabric-clock-slew:
+	$(call CORNER_SESSIONS,fabric-clock-slew,$(FCHK_SLEW_DIR),$(call FCHK_SLEW_RUN,$$mode,$$corner),clock_slew)
 
 # ----------------------------------------------------------------------------
 # Static drop of each tile copy

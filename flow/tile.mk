@@ -19,6 +19,7 @@ TILE_ENV       := DESIGN_NAME=$(TILE_TOP) RESULTS_DIR=$(TILE_DIR) REPORTS_DIR=$(
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-abstract tile-picture
 .PHONY: tile-power-sources tile-picture-placed
 .PHONY: tile-vt-share tile-check-floorplan tile-check-cases tile-stamp-check
+.PHONY: tile-clock-slew tile-clock-slew-case
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -218,6 +219,74 @@ tile-picture: $(TILE_DIR)/6_final.gds
 	    PICTURE_FILE=$(TILE_DIR)/6_final.png openroad -no_splash -exit flow/common/picture.tcl)
 	convert $(TILE_DIR)/6_final.png -colors 16 PNG8:$(TILE_PICTURE)
 	@test $$(stat -c %s $(TILE_PICTURE)) -lt 300000 || { echo "tile-picture: $(TILE_PICTURE) is 300 kB or more"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Clock-tree slew
+# ----------------------------------------------------------------------------
+
+# Every pin of the tree is read against the clock-tree stage's limit, in one
+# session per mode and corner. The layout is not made here, so that the
+# check never starts the flow, and TILE_SLEW_INPUT may name another folder
+# that holds 6_final.def and 6_final.spef.
+TILE_SLEW_INPUT   ?= $(TILE_DIR)
+TILE_SLEW_DIR     := $(TILE_DIR)/clock_slew
+TILE_SLEW_THREADS := 2
+SLEW_MODES        := func shift
+SLEW_CORNERS      := SS FF
+
+# $(1): mode, $(2): corner, $(3): report folder
+TILE_SLEW_RUN = SLEW_DEF=$(TILE_SLEW_INPUT)/6_final.def SLEW_SPEF=$(TILE_SLEW_INPUT)/6_final.spef \
+                SLEW_SDC=constraints/cnoc_tile_$(1).sdc SLEW_MODE=$(1) SLEW_CORNER=$(2) SLEW_CLOCK=clk \
+                SLEW_SETTINGS=flow/tile/settings.tcl SLEW_LIMIT_NAME=tile_clock_slew_ps SLEW_REPORTS=$(3) \
+                openroad -no_splash -threads $(TILE_SLEW_THREADS) -exit scripts/clock_slew.tcl
+
+# One session per mode and corner, each passing with a line "$(4): PASS"
+# $(1): check name, $(2): log folder, $(3): session command with $$mode and
+# $$corner, $(4): line prefix of the script
+define CORNER_SESSIONS
+	@mkdir -p $(2)
+	@failed=0; \
+	for mode in $(SLEW_MODES); do \
+	    for corner in $(SLEW_CORNERS); do \
+	        log=$(2)/$${mode}_$$corner.log; \
+	        $(3) > $$log 2>&1; \
+	        status=$$?; \
+	        grep '^$(4)' $$log || tail -n 5 $$log; \
+	        if [ $$status -ne 0 ] || ! grep -q '^$(4): PASS' $$log; then failed=1; fi; \
+	    done; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "$(1): FAIL, see $(2)"; exit 1; fi
+	@echo "$(1): PASS"
+endef
+
+tile-clock-slew:
+	$(call CORNER_SESSIONS,tile-clock-slew,$(TILE_SLEW_DIR),$(call TILE_SLEW_RUN,$$mode,$$corner,$(TILE_SLEW_DIR)),clock_slew)
+
+# The bad case is a clock gate and a small leaf buffer that drives four
+# registers through 12 fF, which gives about 109 ps at SS. The clock of the
+# second constraint file reaches data pins only. Each run must fail for
+# its own reason.
+SLEW_CASE     := tests/cases/clock_slew_bad
+SLEW_CASE_DIR := $(TILE_DIR)/clock_slew_case
+
+# $(1): constraints of the case
+SLEW_CASE_RUN = SLEW_DEF=$(SLEW_CASE)/cnoc_slew_bad.def SLEW_SPEF=$(SLEW_CASE)/cnoc_slew_bad.spef \
+                SLEW_SDC=$(SLEW_CASE)/$(1) SLEW_MODE=func SLEW_CORNER=SS SLEW_CLOCK=clk \
+                SLEW_SETTINGS=$(SLEW_CASE)/settings.tcl SLEW_LIMIT_NAME=bad_clock_slew_ps SLEW_REPORTS=$(SLEW_CASE_DIR) \
+                openroad -no_splash -threads 1 -exit scripts/clock_slew.tcl
+
+tile-clock-slew-case:
+	@mkdir -p $(SLEW_CASE_DIR)
+	@! $(call SLEW_CASE_RUN,cnoc_slew_bad.sdc) > $(SLEW_CASE_DIR)/over.log 2>&1
+	@grep -q '^clock_slew: FAIL: cnoc_slew_bad func SS: 5 of 9 clock pins over 60.0 ps, worst 1[0-9][0-9].[0-9] ps at u_reg[0-3]/CLK' \
+	    $(SLEW_CASE_DIR)/over.log || \
+	    { echo "tile-clock-slew-case: FAIL: the check did not reject the slow leaf, see $(SLEW_CASE_DIR)/over.log"; exit 1; }
+	@! $(call SLEW_CASE_RUN,no_clock_pin.sdc) > $(SLEW_CASE_DIR)/no_clock_pin.log 2>&1
+	@grep -q '^clock_slew: FAIL: cnoc_slew_bad func SS: clock clk reaches no register or block clock pin' \
+	    $(SLEW_CASE_DIR)/no_clock_pin.log || \
+	    { echo "tile-clock-slew-case: FAIL: the check did not reject the clock without sinks, see $(SLEW_CASE_DIR)/no_clock_pin.log"; exit 1; }
+	@grep -h '^clock_slew: FAIL' $(SLEW_CASE_DIR)/over.log $(SLEW_CASE_DIR)/no_clock_pin.log
+	@echo "tile-clock-slew-case: the slew check rejected the slow leaf and the clock without sinks"
 
 # ----------------------------------------------------------------------------
 # Checks
