@@ -254,8 +254,13 @@ Local, unit at the outline only              1                 8             9
 Local, unit and second stage                 2                 10            11
 ===========================================  ================  ============  ============
 
-A lone VC streams at FIFO_DEPTH / loop of full rate, so 4/6 at depth 4 and 2/6
-at depth 2. A port with k usable VCs moves min(1, k x FIFO_DEPTH / loop) flits
+A lone VC is limited by its credits to FIFO_DEPTH / loop of full rate. It is
+also limited by its input VC, which routes the next head only after the tail
+has left (section 4.1), so a stream of P-flit packets on one VC moves at most
+P / (P + 1) flits per cycle. At depth 5 a lone VC of 4-flit packets therefore
+moves min(5/6, 4/5) = 0.80 flit per cycle on a direct link and 5/8 = 0.625 on
+a stretched one. The router bench's ``stream`` run measures both against
+these bounds. A port with k usable VCs moves min(1, k x FIFO_DEPTH / loop) flits
 per cycle. The dateline leaves many X channels with two usable VCs, for example
 VC 1 is never used on the X+ channel that leaves x = 0, while local ports use
 all three. The derived port rates in flits per cycle are listed in the
@@ -282,6 +287,37 @@ per cycle, so a cluster that advertises at least 4 entries per VC takes one
 flit per cycle. Each output moving one flit per cycle gives
 5 x 128 bit x 1.35 GHz = 864 Gb/s per router. The router bench's ``peak``
 run measures 864.0 Gb/s against the goal of at least 855 Gb/s.
+
+4.4 Throughput under the power virus
+------------------------------------
+
+Under the power virus every local port sends 4-flit packets to the router two
+X hops and one Y hop away, so each packet takes two X channels and one Y
+channel. The channel bound is 1.0 flit per cycle per port, set by the X
+channels, and the Y channels carry half of that. The fabric accepts about
+0.6, and the cause lies in the routing rules of sections 3.3 and 3.4, not in
+a fault of the router. The dateline and the escape tie rule give every X
+channel exactly one usable escape VC for this pattern, and a packet that
+falls back to escape stays on escape VCs to its destination. In the workload
+run 63% of the X flit-hops travel on escape VCs, and 41% of the heads that
+arrive on VC 2 at an X input fall back. Heads that wait for an escape VC block
+the input FIFO behind them, so the upstream VCs wait for credits. The X
+outputs are busy 61% of cycles and wait for credits in 27% of them. Deeper
+FIFOs do not lift the figure much (0.62 to 0.66 at depth 10), because the
+two usable VCs of an X channel already cover its credit loop.
+
+The first measurement found one fault of the router. A returned credit became
+usable one cycle after the credit-in register instead of in the same cycle
+(section 4.1), so every credit loop was one cycle longer than section 4.3
+states. With the fault corrected the accepted rates per port of the fabric
+bench's ``workload`` run are listed in the following table.
+
+==========================  =====  =====  =====  =====  =====  =====  =====  =====
+Router                      0      1      2      3      4      5      6      7
+==========================  =====  =====  =====  =====  =====  =====  =====  =====
+With the late credit        0.595  0.587  0.595  0.594  0.592  0.596  0.595  0.581
+Credit usable in its cycle  0.595  0.622  0.626  0.600  0.631  0.617  0.598  0.593
+==========================  =====  =====  =====  =====  =====  =====  =====  =====
 
 5. Congestion side-band
 =======================

@@ -33,17 +33,21 @@ module cnoc_output_port
   input  logic [NUM_VCS-1:0]         link_credit
 );
 
-  // Checks start after the first reset, so a random power-up state is not
-  // reported as a fault
+  // Checks start after a reset of three clock edges or more, so neither a
+  // random power-up state nor the random contents of a reset synchronizer
+  // is reported as a fault
   bit checks_on;
+  bit [1:0] reset_edges;
   logic checking;
 
   initial begin
     checks_on = 1'b0;
+    reset_edges = 2'b00;
   end
 
   always @(posedge clk) begin
-    if (reset === 1'b1) begin
+    reset_edges <= (reset === 1'b1) ? {reset_edges[0], 1'b1} : 2'b00;
+    if (reset === 1'b1 && reset_edges == 2'b11) begin
       checks_on <= 1'b1;
     end
   end
@@ -89,6 +93,9 @@ module cnoc_output_port
 
     // Nonzero flag kept in its own register to take the count compare off the
     // allocation path. Only the late consume term is left behind the register.
+    // The flag also takes the credit pins, so that a credit in the input
+    // register is usable in the same cycle and a direct link keeps its 6-cycle
+    // loop. The counter still counts from the input register.
     assign at_least_two = (credits[v] > CREDIT_WIDTH'(1));
     assign exactly_one  = (credits[v] == CREDIT_WIDTH'(1));
 
@@ -96,7 +103,10 @@ module cnoc_output_port
       if (reset) begin
         credit_ok[v] <= (CREDIT_RESET != '0);
       end else begin
-        credit_ok[v] <= credit_in[v] | at_least_two | (exactly_one & ~consume[v]);
+        credit_ok[v] <= link_credit[v]
+                      | at_least_two
+                      | (credit_in[v] & exactly_one)
+                      | ((credit_in[v] | exactly_one) & ~consume[v]);
       end
     end
 
@@ -116,7 +126,7 @@ module cnoc_output_port
     assert property (@(posedge clk) checking |-> (!(consume[v] && !credit_ok[v])));
     assert property (@(posedge clk) checking |-> (!(credit_in[v] && !consume[v] && credits[v] == CREDIT_MAX)));
     assert property (@(posedge clk) checking |-> (!(taken[v] && held[v])));
-    assert property (@(posedge clk) checking |-> (credit_ok[v] == (credits[v] != '0)));
+    assert property (@(posedge clk) checking |-> (credit_ok[v] == (credit_in[v] || credits[v] != '0)));
   end
 
   // Output register
