@@ -108,17 +108,21 @@ module cnoc_counter_ctrl #(
   end
 
 `ifndef SYNTHESIS
-  // Checks start after the first reset, so a random power-up state is not
-  // reported as a fault. The enable is sampled with the clock, because a
+  // Checks start after a reset of three clock edges or more, so neither a
+  // random power-up state nor the random contents of a reset synchronizer
+  // is reported as a fault. The enable is sampled with the clock, because a
   // disable condition would see the values after the edge.
   bit checks_on;
+  bit [1:0] reset_edges;
 
   initial begin
     checks_on = 1'b0;
+    reset_edges = 2'b00;
   end
 
   always @(posedge clk) begin
-    if (rst_n === 1'b0) begin
+    reset_edges <= (rst_n === 1'b0) ? {reset_edges[0], 1'b1} : 2'b00;
+    if (rst_n === 1'b0 && reset_edges == 2'b11) begin
       checks_on <= 1'b1;
     end
   end

@@ -15,17 +15,21 @@ module cnoc_vc_alloc
   output logic [NUM_PORTS-1:0][NUM_VCS-1:0]            output_taken
 );
 
-  // Checks start after the first reset, so a random power-up state is not
-  // reported as a fault
+  // Checks start after a reset of three clock edges or more, so neither a
+  // random power-up state nor the random contents of a reset synchronizer
+  // is reported as a fault
   bit checks_on;
+  bit [1:0] reset_edges;
   logic checking;
 
   initial begin
     checks_on = 1'b0;
+    reset_edges = 2'b00;
   end
 
   always @(posedge clk) begin
-    if (reset === 1'b1) begin
+    reset_edges <= (reset === 1'b1) ? {reset_edges[0], 1'b1} : 2'b00;
+    if (reset === 1'b1 && reset_edges == 2'b11) begin
       checks_on <= 1'b1;
     end
   end
