@@ -751,10 +751,14 @@ module cnoc_fabric_tb;
   // Run: r2
   // ==========================================================================
   // Row 0 clusters inject 4-flit packets on local VC 1 to x + 2: without the
-  // escape class set at injection this pattern closes a cycle of four.
+  // escape class set at injection this pattern closes a cycle of four. The
+  // link monitor, where the build has it, checks the VC of every hop, and
+  // the run then requires escape traffic on both dateline links of row 0
+  // (router 3 on X+ and router 0 on X-).
 
   task automatic run_r2();
     longint sent_before [4];
+    longint crossing [2];
     startup();
     for (int x = 0; x < 4; x++) begin
       traffic_mode[x] = TRAFFIC_FIXED;
@@ -781,6 +785,19 @@ module cnoc_fabric_tb;
       $display("FIGURE r2_flits_r%0d %0d", x, flits_sent[x]);
     end
     check_rest_ejection("r2");
+
+    if (!link_monitor_on) begin
+      note("r2: this build has no link monitor, so the VC of each hop was not checked");
+    end else begin
+      crossing[0] = dateline_escape_flits[3][port_with_role(3, DIR_XPLUS)];
+      crossing[1] = dateline_escape_flits[0][port_with_role(0, DIR_XMINUS)];
+      note($sformatf("r2: %0d escape flits checked on ring links, %0d and %0d across the dateline",
+                     escape_link_flits, crossing[0], crossing[1]));
+      if (crossing[0] == 0 || crossing[1] == 0) begin
+        fail("r2: no escape flit crossed a dateline link of row 0, so the VC change went unchecked");
+      end
+      $display("FIGURE r2_dateline_escape_flits %0d", crossing[0] + crossing[1]);
+    end
   endtask
 
   // ==========================================================================
@@ -1273,6 +1290,103 @@ module cnoc_fabric_tb;
     wait_cycles(20);
     if (!all_ready_high()) begin
       fail("fabric ready fell after test_mode returned to 0");
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: reset_start
+  // ==========================================================================
+  // The first resets of a run, from whatever state the design starts in.
+  // With +minimum=both, rst_n and presetn are low for exactly their minimum
+  // length. With +minimum=rst_n only rst_n is that short and presetn is held
+  // for HELD_RESET_NS, and +minimum=presetn is the other way round. The
+  // domain that comes up first must work while the other is still in reset.
+
+  localparam real HELD_RESET_NS = 200.0;
+
+  task automatic run_reset_start();
+    string       minimum;
+    real         rst_n_ns;
+    real         presetn_ns;
+    logic [31:0] status;
+    minimum = "both";
+    void'($value$plusargs("minimum=%s", minimum));
+    rst_n_ns   = (minimum == "presetn") ? HELD_RESET_NS : RST_N_MIN_NS;
+    presetn_ns = (minimum == "rst_n") ? HELD_RESET_NS : PRESETN_MIN_NS;
+    if (minimum != "both" && minimum != "rst_n" && minimum != "presetn") begin
+      fail($sformatf("reset_start: unknown +minimum=%s", minimum));
+      return;
+    end
+    note($sformatf("reset_start: rst_n low for %0.1f ns, presetn for %0.1f ns", rst_n_ns,
+                   presetn_ns));
+
+    for (int r = 0; r < 8; r++) begin
+      traffic_mode[r] = TRAFFIC_GARBAGE;
+    end
+    u_apb.garbage = 1;
+    fork
+      begin
+        #(rst_n_ns);
+        rst_n = 1;
+        for (int r = 0; r < 8; r++) begin
+          cluster_rst_n[r] = 1;
+        end
+      end
+      begin
+        #(presetn_ns - 6.0);
+        u_apb.garbage = 0;
+        #(6.0);
+        presetn = 1;
+      end
+      begin
+        wait_cycles(8);
+        judging = 1;
+        wait_cycles(12);
+        queue_first_packets();
+        wait_cycles(6);
+      end
+      begin
+        first_accesses(minimum);
+
+        // The fabric is still in reset: no command is taken
+        if (minimum == "presetn") begin
+          expect_read(ADDR_STATUS, 32'h0, 0, "STATUS before rst_n rises");
+          expect_write(ADDR_COMMAND, command_word(OP_SNAPSHOT, 40, 0), 1,
+                       "COMMAND before rst_n rises");
+          if (rst_n !== 1'b0) begin
+            fail("reset_start: the APB accesses ran past the end of rst_n");
+          end
+        end
+      end
+
+      // The fabric delivers its first packets while presetn is still low
+      if (minimum == "rst_n") begin
+        #(rst_n_ns);
+        wait_fabric_up(200);
+        wait_delivered(300, "reset_start");
+        if (presetn !== 1'b0) begin
+          fail("reset_start: the first packets were not delivered before presetn rose");
+        end
+      end
+    join
+    wait_fabric_up(200);
+    drain(2000);
+    check_first_flits(minimum);
+    check_credits_home(minimum);
+    wait_status_active(minimum);
+    expect_port_counters($sformatf("%s after the first resets", minimum));
+
+    // Short random traffic on the fabric out of both resets
+    for (int r = 0; r < 8; r++) begin
+      traffic_mode[r] = TRAFFIC_RANDOM;
+    end
+    run_traffic(300, 300);
+    drain(3000);
+    check_credits_home($sformatf("%s after traffic", minimum));
+    expect_port_counters($sformatf("%s after traffic", minimum));
+    read_status(status);
+    if (status != 32'h0000_0001) begin
+      fail($sformatf("reset_start: STATUS reads 0x%08h at the end", status));
     end
   endtask
 
@@ -1799,6 +1913,7 @@ module cnoc_fabric_tb;
       "r2":            run_r2();
       "apb":           run_apb();
       "resets":        run_resets();
+      "reset_start":   run_reset_start();
       "cluster_reset": run_cluster_reset();
       "congestion":    run_congestion();
       "random":        run_random();

@@ -192,6 +192,11 @@ package cnoc_fabric_tb_pkg;
   longint        first_flit_cycle [8] = '{default: 0};
   longint        last_progress_cycle = 0;
 
+  // Set by the link monitor, where the build includes it
+  bit            link_monitor_on = 0;
+  longint        escape_link_flits = 0;
+  longint        dateline_escape_flits [8][4] = '{default: '{default: 0}};
+
   function automatic void clear_statistics();
     for (int r = 0; r < 8; r++) begin
       flits_sent[r]     = 0;

@@ -50,6 +50,7 @@ package cnoc_tile_bench_pkg;
     // Pins in the cycle that just ended, and for the next one
     real                 period_ns;
     straps_t             straps;
+    straps_t             pin_straps;
     event                tick_event;
     bit                  pin_rst_n;
     flit_t               pin_in_flit [5];
@@ -254,7 +255,8 @@ package cnoc_tile_bench_pkg;
     // Strap values and loops; takes effect at the next reset
     function void configure(straps_t value, int ring_loop, int local_loop,
                             int cluster_depth);
-      straps           = value;
+      straps            = value;
+      pin_straps        = value;
       scoreboard.straps = value;
       for (int index = 0; index < 4; index++) begin
         source[index].loop = ring_loop;
@@ -913,6 +915,22 @@ package cnoc_tile_bench_pkg;
       credit_stop();
     endtask
 
+    // The route table is loaded in reset and held, so strap pins that move
+    // afterwards must leave every route as the reset-time straps give it.
+    // The moved straps give another router and turn every port's role.
+    task strap_hold();
+      straps_t moved;
+      moved = make_straps((int'(straps.node_x) + 1) % 4, 1 - int'(straps.node_y),
+                          int'(straps.ring_dir[1]), int'(straps.ring_dir[2]),
+                          int'(straps.ring_dir[3]), int'(straps.ring_dir[0]));
+      pin_straps = moved;
+      run(4);
+      all_lone_cases(1'b0, 1);
+      y_alternation();
+      pin_straps = straps;
+      run(4);
+    endtask
+
     task test_directed();
       straps_t configs [9];
       configs[0] = make_straps(1, 0, DIR_YPLUS, DIR_YMINUS, DIR_XPLUS, DIR_XMINUS);
@@ -942,6 +960,7 @@ package cnoc_tile_bench_pkg;
         fallback_held();
         fallback_credit();
         sweeps();
+        strap_hold();
 
         // Costs steer the adaptive choice
         set_cong(port_for(DIR_XPLUS), 6, 0);
@@ -1441,6 +1460,95 @@ package cnoc_tile_bench_pkg;
     endtask
 
     // ========================================================================
+    // Lone VC stream
+    // ========================================================================
+
+    // One escape VC streams straight through router 1 from X- to X+ in
+    // back-to-back packets, with both neighbours on the same credit loop.
+    // The credit loop allows min(1, FIFO_DEPTH / loop) flits per cycle. A
+    // packet may take at most one cycle more than that allows, for the
+    // hand-over to the next packet, so the rate must reach
+    // length / (length / bound + 1).
+    task stream_measure(int loop, int length);
+      int     in_port;
+      int     out_port;
+      int     dest;
+      int     window;
+      int     flits;
+      int     heads;
+      int     other;
+      real    bound;
+      real    required;
+      real    rate;
+      configure(make_straps(1, 0, DIR_YPLUS, DIR_YMINUS, DIR_XPLUS, DIR_XMINUS), loop, 8, 12);
+      clear_cong();
+      reset_dut(44);
+      run(4);
+      in_port     = port_for(DIR_XMINUS);
+      out_port    = port_for(DIR_XPLUS);
+      dest        = router_id(2, 0);
+      flow_length = length;
+      flows_clear();
+      flow_add(in_port, 0, dest);
+      run_flows(200);
+
+      window = 1200;
+      sink[out_port].clear_log();
+      sink[out_port].log_on = 1'b1;
+      run_flows(window);
+      sink[out_port].log_on = 1'b0;
+      flits = 0;
+      heads = 0;
+      other = 0;
+      foreach (sink[out_port].flit_log[index]) begin
+        flits++;
+        if (sink[out_port].flit_log[index].head) begin
+          heads++;
+        end
+        if (sink[out_port].flit_log[index].vc != 2'd0) begin
+          other++;
+        end
+      end
+      flows_clear();
+      drain(400, "stream");
+
+      bound = real'(FIFO_DEPTH) / real'(loop);
+      if (bound > 1.0) begin
+        bound = 1.0;
+      end
+      required = real'(length) / (real'(length) / bound + 1.0);
+      rate     = real'(flits) / real'(window);
+      note($sformatf("stream: loop %0d, %0d-flit packets, %0d flits and %0d heads in %0d cycles",
+                     loop, length, flits, heads, window));
+      note($sformatf("stream: loop %0d rate %0.3f, credit bound %0.3f, required %0.3f", loop, rate,
+                     bound, required));
+      if (heads > 0) begin
+        note($sformatf("stream: loop %0d takes %0.2f cycles per packet, %0.2f at the bound", loop,
+                       real'(window) / real'(heads), real'(length) / bound));
+      end
+      note($sformatf("FIGURE stream_rate_loop%0d %0.3f", loop, rate));
+      if (other != 0) begin
+        bench_error($sformatf("stream: %0d flits left on a VC other than 0", other));
+      end
+      if (rate < required) begin
+        bench_error($sformatf("stream: loop %0d moved %0.3f flits per cycle, below %0.3f", loop,
+                              rate, required));
+      end
+      if (rate > bound + 0.01) begin
+        bench_error($sformatf("stream: loop %0d moved %0.3f flits per cycle, above the bound %0.3f",
+                              loop, rate, bound));
+      end
+    endtask
+
+    task test_stream();
+      watchdog_cycles = 8000;
+      stream_measure(6, 4);
+      stream_measure(8, 4);
+      scoreboard.check_done();
+      finish_run();
+    endtask
+
+    // ========================================================================
     // Power workload
     // ========================================================================
 
@@ -1692,6 +1800,7 @@ package cnoc_tile_bench_pkg;
       random            = new(word_t'(seed));
       scoreboard        = new();
       straps            = '0;
+      pin_straps        = '0;
       cycle             = 0;
       watchdog_cycles   = 20000;
       bench_errors      = 0;
@@ -1740,6 +1849,7 @@ package cnoc_tile_bench_pkg;
         "peak":     test_peak();
         "workload": test_workload();
         "sideband": test_sideband();
+        "stream":   test_stream();
         default: begin
           bench_error($sformatf("unknown run %s", test_name));
           finish_run();

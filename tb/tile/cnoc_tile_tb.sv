@@ -188,7 +188,7 @@ module cnoc_tile_tb;
         in_cong[port] <= bench.next_in_cong[port];
       end
       rst_n  <= bench.next_rst_n;
-      straps <= bench.straps;
+      straps <= bench.pin_straps;
       -> bench.tick_event;
     end
   end
