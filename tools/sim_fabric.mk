@@ -12,17 +12,28 @@ SIMF_RTL        := rtl/cnoc_pkg.sv rtl/fabric/cnoc_site_pkg.sv \
                    $(sort $(wildcard rtl/common/*.sv)) \
                    $(sort $(wildcard rtl/tile/*.sv)) \
                    $(filter-out rtl/fabric/cnoc_site_pkg.sv,$(sort $(wildcard rtl/fabric/*.sv)))
+
+# The link monitor binds into the design, so it is left out of the sign-off
+# bench, which must not reach inside the design and also runs on netlists
 SIMF_BENCH      := model/cnoc_ref_pkg.sv tb/fabric/cnoc_fabric_tb_pkg.sv \
                    tb/fabric/cnoc_cluster_model.sv tb/fabric/cnoc_apb_driver.sv \
-                   tb/fabric/cnoc_fabric_tb.sv
+                   tb/fabric/cnoc_fabric_link_monitor.sv tb/fabric/cnoc_fabric_tb.sv
 SIMF_MODELS     := tb/models/cnoc_cell_models.sv
 SIMF_SOURCES    := $(SIMF_RTL) $(SIMF_MODELS) $(SIMF_BENCH)
 
-SIMF_RUNS       := test=workload test=zero_load test=r2 test=apb test=resets \
-                   test=cluster_reset test=congestion test=random,seed=1,cycles=2500 test=random,seed=2,cycles=2500
+# First resets of a run at their minimum length, together and each alone
+SIMF_RESET_RUNS := test=reset_start,minimum=both test=reset_start,minimum=rst_n \
+                   test=reset_start,minimum=presetn
 
-# Poppy starts the design from random flop contents in this run
-SIMF_POPPY_RANDOM := test=resets
+SIMF_RUNS       := test=workload test=zero_load test=r2 test=apb test=resets \
+                   test=cluster_reset test=congestion test=random,seed=1,cycles=2500 test=random,seed=2,cycles=2500 \
+                   $(SIMF_RESET_RUNS)
+
+# Poppy starts the design from random flop contents in these runs
+SIMF_POPPY_RANDOM := test=resets $(SIMF_RESET_RUNS)
+
+# Start states of the reset runs in sim-fabric-poppy-resets
+SIMF_POPPY_STARTS := four-state random:7 random:11
 
 # ----------------------------------------------------------------------------
 # Content stamp
@@ -91,8 +102,8 @@ sim-fabric-poppy: $(SIMF_STAMP)
 	  args=$$(echo "+$$run" | sed 's/,/ +/g'); \
 	  log=$(SIMF_DIR)/poppy/$$(echo $$run | tr '=,' '_-').log; \
 	  extra=""; \
-	  if [ "$$run" = "$(SIMF_POPPY_RANDOM)" ]; then \
-	    extra="--two-state=random:7 --two-state-module cnoc_fabric"; fi; \
+	  case " $(SIMF_POPPY_RANDOM) " in *" $$run "*) \
+	    extra="--two-state=random:7 --two-state-module cnoc_fabric";; esac; \
 	  timeout 1200 $(SIMF_POPPY) sim $(SIMF_PFLAGS) $$extra -f $(SIMF_DIR)/poppy/files.f \
 	    $$args +period_ns=$(SIMF_PERIOD) > $$log 2>&1; rc=$$?; \
 	  last=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
@@ -101,3 +112,71 @@ sim-fabric-poppy: $(SIMF_STAMP)
 	  printf '%-24s %-5s\n' "$$run" "$$verdict"; \
 	done; \
 	exit $$status
+
+# The reset runs alone, from unknown flop contents and from two random ones
+.PHONY: sim-fabric-poppy-resets
+sim-fabric-poppy-resets: $(SIMF_STAMP)
+	@mkdir -p $(SIMF_DIR)/poppy
+	@printf '%s\n' $(SIMF_SOURCES) > $(SIMF_DIR)/poppy/files.f
+	@status=0; \
+	for run in $(SIMF_RESET_RUNS); do \
+	  for start in $(SIMF_POPPY_STARTS); do \
+	    args=$$(echo "+$$run" | sed 's/,/ +/g'); \
+	    log=$(SIMF_DIR)/poppy/$$(echo $$run | tr '=,' '_-')-$$(echo $$start | tr ':' '_').log; \
+	    extra=""; \
+	    if [ $$start != four-state ]; then \
+	      extra="--two-state=$$start --two-state-module cnoc_fabric"; fi; \
+	    t0=$$(date +%s.%N); \
+	    timeout 600 $(SIMF_POPPY) sim $(SIMF_PFLAGS) $$extra -f $(SIMF_DIR)/poppy/files.f \
+	      $$args +period_ns=$(SIMF_PERIOD) > $$log 2>&1; rc=$$?; \
+	    t1=$$(date +%s.%N); \
+	    last=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	    if [ $$rc -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q '^BENCH FAIL' $$log; then \
+	      verdict=FAIL; status=1; else verdict=PASS; fi; \
+	    printf '%-34s %-11s %-5s %6.1f s\n' "$$run" "$$start" "$$verdict" "$$(echo "$$t1 - $$t0" | bc)"; \
+	  done; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Bench checks on their bad inputs
+# ----------------------------------------------------------------------------
+
+# Arguments: patch name in tests/cases, plusargs, text of the expected error
+define SIMF_CASE_COPY
+	@rm -rf $(SIMF_DIR)/case_$(1) && mkdir -p $(SIMF_DIR)/case_$(1) && cp -r rtl model tb $(SIMF_DIR)/case_$(1)/
+	@patch -s -p1 -d $(SIMF_DIR)/case_$(1) < tests/cases/$(1).patch || \
+	    { echo "sim-fabric-cases: FAIL: $(1).patch does not apply to the RTL"; exit 1; }
+endef
+
+define SIMF_CASE_VERDICT
+	if grep -q '^BENCH PASS' run.log && ! grep -q '^BENCH FAIL' run.log && [ $$rc -eq 0 ]; then \
+	  echo "sim-fabric-cases: FAIL: $(2) passed with $(1).patch"; exit 1; fi; \
+	grep -Eq '$(3)' run.log || \
+	    { echo "sim-fabric-cases: FAIL: $(2) failed for another reason with $(1).patch"; exit 1; }; \
+	echo "sim-fabric-cases: PASS: $(2) rejected $(1).patch"
+endef
+
+define SIMF_CASE
+	$(call SIMF_CASE_COPY,$(1))
+	@cd $(SIMF_DIR)/case_$(1) && \
+	$(SIMF_VERILATOR) $(SIMF_VFLAGS) -Mdir obj $(SIMF_SOURCES) > build.log 2>&1 || \
+	    { echo "sim-fabric-cases: FAIL: the bench does not build with $(1).patch"; exit 1; }; \
+	timeout 300 obj/V$(SIMF_TOP) $(2) +period_ns=$(SIMF_PERIOD) > run.log 2>&1; rc=$$?; \
+	$(call SIMF_CASE_VERDICT,$(1),$(2),$(3))
+endef
+
+# The same in four states, from unknown flop contents
+define SIMF_CASE_POPPY
+	$(call SIMF_CASE_COPY,$(1))
+	@cd $(SIMF_DIR)/case_$(1) && printf '%s\n' $(SIMF_SOURCES) > files.f && \
+	timeout 600 $(SIMF_POPPY) sim $(SIMF_PFLAGS) -f files.f $(2) +period_ns=$(SIMF_PERIOD) \
+	  > run.log 2>&1; rc=$$?; \
+	$(call SIMF_CASE_VERDICT,$(1),$(2),$(3))
+endef
+
+.PHONY: sim-fabric-cases
+sim-fabric-cases:
+	$(call SIMF_CASE,cnoc_dateline_vc_kept,+test=r2,escape VC 0. expected 1)
+	$(call SIMF_CASE,cnoc_injection_vc1_kept,+test=r2,escape VC 1. expected 0)
+	$(call SIMF_CASE_POPPY,cnoc_local_credit_no_reset,+test=reset_start +minimum=both,unknown ready. valid or credit)

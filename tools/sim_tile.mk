@@ -16,7 +16,8 @@ SIMT_BENCH   := model/cnoc_ref_pkg.sv tb/tile/cnoc_tile_tb_pkg.sv tb/tile/cnoc_t
                 tb/tile/cnoc_tile_tb.sv
 SIMT_SOURCES := $(SIMT_RTL) $(SIMT_MODELS) $(SIMT_BENCH)
 
-# Run name and plusargs; the sign-off configuration lists the same plusargs
+# Run name and plusargs. The sign-off configuration lists the same plusargs,
+# except those of stream.
 SIMT_RUNS := workload:+test=workload \
              peak:+test=peak \
              sideband:+test=sideband \
@@ -26,7 +27,8 @@ SIMT_RUNS := workload:+test=workload \
              random_1:+test=random+seed=1+loop=6 \
              random_2:+test=random+seed=2+loop=8 \
              random_3:+test=random+seed=3+loop=10 \
-             random_4:+test=random+seed=4+loop=0
+             random_4:+test=random+seed=4+loop=0 \
+             stream:+test=stream
 
 # Sign-off appends the clock period last, and so do these runs
 SIMT_PERIOD := +period_ns=0.7407
@@ -103,3 +105,28 @@ sim-tile-poppy:
 	  printf '%-16s %-6s %8.2f\n' $$name $$result $$seconds; \
 	done; \
 	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Bench checks on their bad inputs
+# ----------------------------------------------------------------------------
+
+# Arguments: patch name in tests/cases, plusargs, text of the expected error
+define SIMT_CASE
+	@rm -rf $(SIMT_DIR)/case_$(1) && mkdir -p $(SIMT_DIR)/case_$(1) && cp -r rtl model tb $(SIMT_DIR)/case_$(1)/
+	@patch -s -p1 -d $(SIMT_DIR)/case_$(1) < tests/cases/$(1).patch || \
+	    { echo "sim-tile-cases: FAIL: $(1).patch does not apply to the RTL"; exit 1; }
+	@cd $(SIMT_DIR)/case_$(1) && \
+	$(SIMT_VERILATOR) $(SIMT_VERILATOR_FLAGS) -Mdir obj $(SIMT_SOURCES) > build.log 2>&1 || \
+	    { echo "sim-tile-cases: FAIL: the bench does not build with $(1).patch"; exit 1; }; \
+	timeout 120 obj/V$(SIMT_TOP) $(2) $(SIMT_PERIOD) > run.log 2>&1; \
+	if [ "$$(grep -v '^- ' run.log | tail -n 1)" = "BENCH PASS" ]; then \
+	  echo "sim-tile-cases: FAIL: $(2) passed with $(1).patch"; exit 1; fi; \
+	grep -Eq '$(3)' run.log || \
+	    { echo "sim-tile-cases: FAIL: $(2) failed for another reason with $(1).patch"; exit 1; }; \
+	echo "sim-tile-cases: PASS: $(2) rejected $(1).patch"
+endef
+
+.PHONY: sim-tile-cases
+sim-tile-cases:
+	$(call SIMT_CASE,cnoc_route_table_yminus_unheld,+test=directed,left on direction)
+	$(call SIMT_CASE,cnoc_handover_extra_bubble,+test=stream,flits per cycle. below)
