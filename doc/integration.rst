@@ -182,7 +182,7 @@ checkout and copies the views listed in the following table into
 View        Tile (``cnoc_tile``)                   Fabric (``cnoc_fabric``)
 ==========  =====================================  =====================================
 GDS         routed tile                            fabric with the eight tiles merged
-LEF         abstract with the pin frame            not built
+LEF         abstract with real edge shapes         not built
 Liberty     SS, TT and FF timing views             not built
 Netlist     layout netlist with scan               layout netlist with scan, tiles as
                                                    instances

@@ -832,6 +832,59 @@ counter bank's placement region kept every clock buffer out of the strip.
 The region is lifted while the tree is built, and global routing then has
 no overflow (fabric run 06).
 
+9.6 Pin-access band and tile abstract
+-------------------------------------
+
+The top reaches a tile pin from outside, by a wire on the pin's track or by
+a via from the layer above or below, and its wires may run inside the tile
+edge as far as its keep-out over the tile allows. That keep-out begins
+0.300 um inside the edge. Every tile edge that carries pins therefore has a
+pin-access band in which the tile routes nothing on the pin layer and on the
+layers next to it, except on each pin's own track of the pin layer, where a
+straight wire reaches the pin from inside. The band's obstructions count as
+wires of the least width, and they are removed once the tile is routed. The
+layers are listed in the following table.
+
+=====  =====================  ===========  ===========  ============
+Edge   Pins                   Pin layer    Band layers  Pin count
+=====  =====================  ===========  ===========  ============
+North  ``ring0``, ``ring1``   M5           M4, M5, M6   592
+South  local port, control    M5           M4, M5, M6   303
+East   ``ring2``              M4           M3, M4, M5   296
+West   ``ring3``              M4           M3, M4, M5   296
+=====  =====================  ===========  ===========  ============
+
+A shape of the top can lie up to 0.300 - 0.024 = 0.276 um inside the edge,
+one plain spacing short of its keep-out. The widest rule between a shape of
+the top and one of the tile on M3 to M6 is the wide-metal spacing of
+0.072 um, which exceeds the end-of-line, end-to-end and corner rules, and a
+V3, V4 or V5 cut lies inside its metal, so the cut spacing of 0.034 um is
+met with it. A tile shape keeps the plain spacing of 0.024 um from the band,
+so the band depth d needs d + 0.024 >= 0.276 + 0.072, or d >= 0.324 um. It
+is 0.336 um, seven pitches of M4 and M5. The pin alone, 0.084 um deep, with
+a via of the top at its inner end, would need 0.084 + 0.072 = 0.156 um.
+
+The abstract that the top is routed against, and that sign-off reads, gives
+the pins as they are placed and the obstructions of the following table,
+taken from the tile's final GDS. The core margin of 1.08 um holds no cell,
+so the real shapes there are wires and cuts alone.
+
+=========  ===============================================================
+Layers     Obstructions
+=========  ===============================================================
+M1 to M5   real shapes within 1.08 um of the edge, one rectangle over the
+           rest of the tile, pins excluded
+M6         real shapes over the whole tile, less the supply pins, which
+           the top's M7 straps join by vias
+V1 to V5   real cuts within 1.08 um of the edge, one rectangle over the
+           rest of the tile
+=========  ===============================================================
+
+The wire that reaches a pin through the band is given as an obstruction on
+the pin's track, abutting the pin. Given as part of the pin, it moved the
+pin's centre 0.13 um into the tile, and the top's global route then took
+the pin from a gcell that the keep-out leaves without tracks.
+
 10. Power
 =========
 

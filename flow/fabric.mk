@@ -156,20 +156,15 @@ fabric-cts: $(FABRIC_DIR)/4_cts.odb
 # Routing
 # ----------------------------------------------------------------------------
 
-FABRIC_ROUTE_INPUTS := $(FABRIC_DIR)/4_cts.def $(FABRIC_SDC) $(FABRIC_VIEWS) $(FABRIC_SETTINGS) flow/fabric/route.tcl flow/fabric/detailed_route.tcl \
-                       flow/fabric/tile_route_lef.py
-FABRIC_ROUTE_LEF    := $(FABRIC_DIR)/cnoc_tile_route.lef
-FABRIC_SLOT_SPACE   := 0.072
+FABRIC_ROUTE_INPUTS := $(FABRIC_DIR)/4_cts.def $(FABRIC_SDC) $(FABRIC_VIEWS) $(FABRIC_SETTINGS) flow/fabric/route.tcl \
+                       flow/fabric/detailed_route.tcl
 
 $(FABRIC_DIR)/5_route.stamp: $(FABRIC_DIR)/4_cts.odb fabric-stamp-check
-	$(call FABRIC_STAMP,$@,$(FABRIC_ROUTE_INPUTS),slot $(FABRIC_SLOT_SPACE))
+	$(call FABRIC_STAMP,$@,$(FABRIC_ROUTE_INPUTS),)
 
 $(FABRIC_DIR)/5_route.odb: $(FABRIC_DIR)/5_route.stamp
 	@rm -f $@ $(FABRIC_DIR)/5_route.def
-	$(call FABRIC_RUN,5_route_lef,TILE_LEF=$(FABRIC_TILE_LEF) ROUTE_LEF=$(FABRIC_ROUTE_LEF) ROUTE_MACRO=cnoc_tile_route \
-	    SLOT_SPACE=$(FABRIC_SLOT_SPACE) \
-	    python3 flow/fabric/tile_route_lef.py)
-	$(call FABRIC_RUN,5_route,$(FABRIC_ENV) TILE_ROUTE_LEF=$(FABRIC_ROUTE_LEF) $(TOOLS_PNR_RUN) flow/fabric/route.tcl)
+	$(call FABRIC_RUN,5_route,$(FABRIC_ENV) $(TOOLS_PNR_RUN) flow/fabric/route.tcl)
 	@cat $(FABRIC_REPORTS)/5_route_summary.rpt
 
 fabric-route: $(FABRIC_DIR)/5_route.odb
@@ -178,15 +173,15 @@ fabric-route: $(FABRIC_DIR)/5_route.odb
 # Repair on the routed database
 # ----------------------------------------------------------------------------
 
-FABRIC_ECO_INPUTS := $(FABRIC_DIR)/5_route.def $(FABRIC_SDC) $(FABRIC_VIEWS) $(FABRIC_SETTINGS) flow/fabric/eco.tcl flow/fabric/detailed_route.tcl \
-                     $(FABRIC_ROUTE_LEF)
+FABRIC_ECO_INPUTS := $(FABRIC_DIR)/5_route.def $(FABRIC_SDC) $(FABRIC_VIEWS) $(FABRIC_SETTINGS) flow/fabric/eco.tcl \
+                     flow/fabric/detailed_route.tcl
 
 $(FABRIC_DIR)/5_eco.stamp: $(FABRIC_DIR)/5_route.odb fabric-stamp-check
 	$(call FABRIC_STAMP,$@,$(FABRIC_ECO_INPUTS),)
 
 $(FABRIC_DIR)/5_eco.odb: $(FABRIC_DIR)/5_eco.stamp
 	@rm -f $@ $(FABRIC_DIR)/5_eco.def
-	$(call FABRIC_RUN,5_eco,$(FABRIC_ENV) TILE_ROUTE_LEF=$(FABRIC_ROUTE_LEF) $(TOOLS_PNR_RUN) flow/fabric/eco.tcl)
+	$(call FABRIC_RUN,5_eco,$(FABRIC_ENV) $(TOOLS_PNR_RUN) flow/fabric/eco.tcl)
 	@cat $(FABRIC_REPORTS)/5_eco_summary.rpt
 
 fabric-eco: $(FABRIC_DIR)/5_eco.odb
@@ -198,7 +193,7 @@ fabric-eco: $(FABRIC_DIR)/5_eco.odb
 FABRIC_TILE_GDS     := $(BUILD)/cnoc_tile/6_final.gds
 FABRIC_FINAL_INPUTS := $(FABRIC_DIR)/5_eco.def $(FABRIC_VIEWS) $(FABRIC_SETTINGS) flow/fabric/final.tcl flow/fabric/detailed_route.tcl \
                        flow/fabric/final_timing.tcl $(FABRIC_SDC) $(FABRIC_SDC_SHIFT) \
-                       flow/fabric/gds_merge.py $(FABRIC_TILE_GDS) $(FABRIC_ROUTE_LEF)
+                       flow/fabric/gds_merge.py $(FABRIC_TILE_GDS)
 
 $(FABRIC_DIR)/6_final.stamp: $(FABRIC_DIR)/5_eco.odb fabric-stamp-check
 	$(call FABRIC_STAMP,$@,$(FABRIC_FINAL_INPUTS),)
@@ -210,7 +205,7 @@ FABRIC_FINAL_TIMING = $(FABRIC_ENV) SDC_FILE=constraints/cnoc_fabric_$(1).sdc MO
 # The GDS is written last, so that a failed step leaves the stage undone
 $(FABRIC_DIR)/6_final.gds: $(FABRIC_DIR)/6_final.stamp
 	@rm -f $@ $(FABRIC_DIR)/6_final.def $(FABRIC_DIR)/6_final.odb
-	$(call FABRIC_RUN,6_final,$(FABRIC_ENV) TILE_ROUTE_LEF=$(FABRIC_ROUTE_LEF) $(TOOLS_PNR_RUN) flow/fabric/final.tcl)
+	$(call FABRIC_RUN,6_final,$(FABRIC_ENV) $(TOOLS_PNR_RUN) flow/fabric/final.tcl)
 	$(call FABRIC_RUN,6_final_func,$(call FABRIC_FINAL_TIMING,func))
 	$(call FABRIC_RUN,6_final_shift,$(call FABRIC_FINAL_TIMING,shift))
 	$(call FABRIC_RUN,6_final_gds,MERGE_DEF=$(FABRIC_DIR)/6_final.def MERGE_GDS=$@.part \

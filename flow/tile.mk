@@ -18,8 +18,8 @@ TILE_ENV       := DESIGN_NAME=$(TILE_TOP) RESULTS_DIR=$(TILE_DIR) REPORTS_DIR=$(
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-abstract tile-picture
 .PHONY: tile-power-sources tile-picture-placed
-.PHONY: tile-vt-share tile-check-floorplan tile-check-cases tile-stamp-check
-.PHONY: tile-clock-slew tile-clock-slew-case
+.PHONY: tile-vt-share tile-check-floorplan tile-check-band tile-check-abstract tile-check-abstract-case
+.PHONY: tile-check-cases tile-stamp-check tile-clock-slew tile-clock-slew-case
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -117,7 +117,8 @@ tile-cts: $(TILE_DIR)/4_cts.def
 # ----------------------------------------------------------------------------
 
 TILE_ROUTE_INPUTS := $(TILE_DIR)/4_cts.def $(TILE_SDC) $(TILE_KIT) flow/common/kit_corners.tcl \
-                     flow/common/timing_summary.tcl flow/tile/settings.tcl flow/tile/route.tcl
+                     flow/common/timing_summary.tcl flow/tile/settings.tcl flow/tile/route.tcl \
+                     flow/tile/pin_band.tcl
 
 $(TILE_DIR)/5_route.stamp: $(TILE_DIR)/4_cts.def tile-stamp-check
 	$(call TILE_STAMP,$@,$(TILE_ROUTE_INPUTS),)
@@ -180,7 +181,9 @@ tile-power-sources: $(TILE_DIR)/6_final.gds
 # a session of its own.
 TILE_ABSTRACT     := $(TILE_DIR)/abstract
 TILE_ABSTRACT_SDC := $(TILE_ABSTRACT)/$(TILE_TOP)_views.sdc
-TILE_ABSTRACT_INPUTS := $(TILE_DIR)/6_final.gds $(TILE_SDC) $(TILE_KIT) flow/tile/abstract.tcl
+TILE_ABSTRACT_INPUTS := $(TILE_DIR)/6_final.gds $(TILE_SDC) $(TILE_KIT) flow/tile/abstract.tcl \
+                        flow/tile/abstract_obs.py flow/tile/settings.tcl
+TILE_SETTING = $(shell echo 'source flow/tile/settings.tcl; puts $$tile_$(1)' | tclsh)
 
 $(TILE_ABSTRACT)/abstract.stamp: $(TILE_DIR)/6_final.gds tile-stamp-check
 	$(call TILE_STAMP,$@,$(TILE_ABSTRACT_INPUTS),SS TT FF)
@@ -194,6 +197,10 @@ $(TILE_ABSTRACT)/views.done: $(TILE_ABSTRACT)/abstract.stamp
 	@rm -f $@ $(TILE_ABSTRACT)/*.lef $(TILE_ABSTRACT)/*.lib
 	@grep -v '^ *set_driving_cell' $(TILE_SDC) > $(TILE_ABSTRACT_SDC)
 	$(call TILE_RUN,7_abstract_SS,$(call TILE_ABSTRACT_RUN,SS))
+	$(call TILE_RUN,7_abstract_obs,ABSTRACT_RAW_LEF=$(TILE_ABSTRACT)/$(TILE_TOP)_pins.lef \
+	    ABSTRACT_GDS=$(TILE_DIR)/6_final.gds ABSTRACT_LEF=$(TILE_ABSTRACT)/$(TILE_TOP).lef \
+	    ABSTRACT_DETAIL=$(call TILE_SETTING,abstract_detail) \
+	    $(PYTHON_EXE) flow/tile/abstract_obs.py)
 	$(call TILE_RUN,7_abstract_TT,$(call TILE_ABSTRACT_RUN,TT))
 	$(call TILE_RUN,7_abstract_FF,$(call TILE_ABSTRACT_RUN,FF))
 	@touch $@
@@ -311,6 +318,32 @@ tile-check-floorplan: $(TILE_DIR)/3_place.def
 	@$(call TILE_CHECK_FLOORPLAN,$(TILE_DIR)/3_place.def,$(TILE_DIR)/2_floorplan.def,flow/tile/settings.tcl) \
 	    | grep -v '^\[INFO ODB'; test $${PIPESTATUS[0]} -eq 0
 
+# $(1): routed DEF
+TILE_CHECK_BAND = BAND_DEF=$(1) BAND_SETTINGS=flow/tile/settings.tcl $(TOOLS_PNR_RUN) scripts/check_pin_band.tcl
+
+tile-check-band: $(TILE_DIR)/6_final.gds
+	@mkdir -p $(TILE_LOGS)
+	@$(call TILE_CHECK_BAND,$(TILE_DIR)/6_final.def) > $(TILE_LOGS)/check_pin_band.log 2>&1; \
+	    status=$$?; grep '^check_pin_band\|^  ' $(TILE_LOGS)/check_pin_band.log; test $$status -eq 0
+
+# $(1): abstract
+TILE_CHECK_ABSTRACT = CHECK_LEF=$(1) CHECK_GDS=$(TILE_DIR)/6_final.gds CHECK_BAND=$(call TILE_SETTING,pin_band_depth) \
+                      CHECK_DETAIL=$(call TILE_SETTING,abstract_detail) $(PYTHON_EXE) scripts/check_abstract.py
+
+tile-check-abstract: $(TILE_ABSTRACT)/views.done
+	@$(call TILE_CHECK_ABSTRACT,$(TILE_ABSTRACT)/$(TILE_TOP).lef)
+
+# The same check on a copy of the abstract without its V4 obstructions must
+# fail on V4 alone
+tile-check-abstract-case: $(TILE_ABSTRACT)/views.done
+	@mkdir -p $(TILE_LOGS)
+	@awk '/^    LAYER/ { skip = ($$2 == "V4") } !skip' $(TILE_ABSTRACT)/$(TILE_TOP).lef > $(TILE_LOGS)/abstract_without_v4.lef
+	@! $(call TILE_CHECK_ABSTRACT,$(TILE_LOGS)/abstract_without_v4.lef) > $(TILE_LOGS)/check_abstract_case.log 2>&1
+	@grep -q '^check_abstract: FAIL: 1 faults' $(TILE_LOGS)/check_abstract_case.log
+	@grep -q '^  V4: .* not covered' $(TILE_LOGS)/check_abstract_case.log
+	@grep '^  V4\|: FAIL' $(TILE_LOGS)/check_abstract_case.log
+	@echo "tile-check-abstract-case: the check rejected the abstract without V4"
+
 # Each check must reject its bad case, and for the reason that the case was
 # written for; this target fails if a check passes or stops for another cause
 TILE_BAD_CASE := tests/cases/cnoc_tile_bad_floorplan.def
@@ -326,6 +359,8 @@ tile-check-cases:
 	@grep -q '^drc_count: FAIL: 2 markers' $(TILE_LOGS)/drc_count_case.log
 	@! tclsh flow/common/drc_count.tcl tests/cases/cnoc_tile_garbled_drc.rpt > $(TILE_LOGS)/drc_garbled_case.log 2>&1
 	@grep -q '^drc_count: FAIL: unparsed line 3' $(TILE_LOGS)/drc_garbled_case.log
+	@! $(call TILE_CHECK_BAND,tests/cases/cnoc_tile_bad_band.def) > $(TILE_LOGS)/check_pin_band_case.log 2>&1
+	@grep -q '^check_pin_band: FAIL: 4 shapes inside the band' $(TILE_LOGS)/check_pin_band_case.log
 	@grep '^FAIL\|: FAIL' $(TILE_LOGS)/vt_share_case.log $(TILE_LOGS)/check_floorplan_case.log \
-	    $(TILE_LOGS)/drc_count_case.log $(TILE_LOGS)/drc_garbled_case.log
+	    $(TILE_LOGS)/drc_count_case.log $(TILE_LOGS)/drc_garbled_case.log $(TILE_LOGS)/check_pin_band_case.log
 	@echo "tile-check-cases: every check rejected its bad cases"

@@ -1,35 +1,6 @@
 # ============================================================================
-# detailed_route.tcl : fabric detailed route on the tiles' routing view
+# detailed_route.tcl : fabric detailed route and its marker count
 # ============================================================================
-
-# The tile abstract merges the metal along its edges into obstructions that
-# cover the M4 and M5 pins, and the router then finds no access point on
-# 4,883 of them. The router sees the tiles through a copy of the abstract
-# with a slot cut round each pin, and the abstract comes back afterwards.
-proc tiles_to_route_view {stage} {
-    read_lef $::env(TILE_ROUTE_LEF)
-    set tile_master  [[ord::get_db] findMaster cnoc_tile]
-    set route_master [[ord::get_db] findMaster cnoc_tile_route]
-    set tiles {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getMaster] eq $tile_master} {
-            lappend tiles $inst
-        }
-    }
-    foreach inst $tiles {
-        if {![$inst swapMaster $route_master]} {
-            error "$stage: [$inst getName] cannot take the routing view of the tile"
-        }
-    }
-    return $tiles
-}
-
-proc tiles_to_abstract {tiles} {
-    set tile_master [[ord::get_db] findMaster cnoc_tile]
-    foreach inst $tiles {
-        $inst swapMaster $tile_master
-    }
-}
 
 proc drc_markers {drc_report} {
     set handle [open $drc_report]
@@ -39,9 +10,10 @@ proc drc_markers {drc_report} {
 }
 
 # The router goes on from its own wires when called again, and a second or
-# third call can close the knots that the first left (fabric run 08)
-proc route_on_tile_slots {drc_report stage} {
-    set tiles [tiles_to_route_view $stage]
+# third call can close the knots that the first left (fabric run 08). The
+# tiles are routed against their own abstract, whose pin-access band holds
+# only the pins and their stubs.
+proc route_fabric {drc_report stage} {
     for {set call 1} {$call <= 3} {incr call} {
         detailed_route \
             -output_drc $drc_report \
@@ -54,6 +26,5 @@ proc route_on_tile_slots {drc_report stage} {
             break
         }
     }
-    tiles_to_abstract $tiles
     return $violations
 }

@@ -297,7 +297,7 @@ global_route -end_incremental
 # Detailed route of the touched nets
 # ----------------------------------------------------------------------------
 
-route_on_tile_slots $reports/5_eco_drc.rpt eco
+route_fabric $reports/5_eco_drc.rpt eco
 
 write_db  $results/5_eco.odb
 write_def $results/5_eco.def

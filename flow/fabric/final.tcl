@@ -30,12 +30,8 @@ global_connect
 check_placement -verbose -report_file_name $reports/6_final_placement.rpt
 check_antennas -report_file $reports/6_final_antennas.rpt
 
-# The router's check sees the tiles through the routing view with its pin
-# slots, as detailed routing did. An unreadable report counts as a failure,
-# never as zero.
-set tiles [tiles_to_route_view final]
+# An unreadable report counts as a failure, never as zero
 drt::check_drc -output_file $reports/6_final_drc.rpt
-tiles_to_abstract $tiles
 set drc_markers [drc_markers $reports/6_final_drc.rpt]
 
 set block [ord::get_db_block]

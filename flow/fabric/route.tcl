@@ -69,7 +69,7 @@ if {$setup_ss < $setup_gate || $hold_worst < 0} {
 
 check_antennas -report_file $reports/5_global_route_antennas.rpt
 
-route_on_tile_slots $reports/5_route_drc.rpt route
+route_fabric $reports/5_route_drc.rpt route
 check_antennas -report_file $reports/5_route_antennas.rpt
 
 # Written before extraction, which drops the router's patches

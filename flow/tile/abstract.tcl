@@ -14,8 +14,10 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 read_spef $results/6_final.spef
 
-# The abstract does not depend on the corner, so the slow session writes it
+# The abstract does not depend on the corner, so the slow session writes it.
+# Only its pins are kept: the obstructions that cover every layer in use are
+# replaced afterwards by shapes taken from the final layout.
 if {$view_corner eq "SS"} {
-    write_abstract_lef $abstract/$top.lef
+    write_abstract_lef -bloat_occupied_layers $abstract/${top}_pins.lef
 }
 write_timing_model -library_name ${top}_$view_corner -cell_name $top $abstract/${top}_$view_corner.lib

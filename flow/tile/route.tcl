@@ -19,6 +19,12 @@ set_routing_layers -signal $tile_signal_layers -clock $tile_clock_layers
 set_thread_count $::env(NUM_CORES)
 
 # ----------------------------------------------------------------------------
+# Pin-access band
+# ----------------------------------------------------------------------------
+
+source flow/tile/pin_band.tcl
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 
@@ -80,6 +86,12 @@ detailed_route \
     -verbose 1
 
 check_antennas -report_file $reports/5_route_antennas.rpt
+
+# The band's obstructions go before the database is written, because the
+# abstract would carry them as metal over the pins
+foreach obstruction $tile_band_obstructions {
+    odb::dbObstruction_destroy $obstruction
+}
 
 # ----------------------------------------------------------------------------
 # Save

@@ -23,6 +23,11 @@ set tile_pin_min_tracks             2
 set tile_pin_corner_keepout         2.0
 set tile_pin_half_gap               1.0
 
+# Pin-access band: the top's reach inside its 0.300 um keep-out inset plus
+# wide-metal spacing (0.072 um), less the plain spacing that the tile's own
+# wires keep from the band
+set tile_pin_band_depth 0.336
+
 # Port register strips: registers at this density, never under this depth
 set tile_guide_density  0.5
 set tile_guide_min_rows 4
@@ -90,3 +95,11 @@ set tile_slew_margin_pct 10
 set tile_fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                      FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set tile_rc_rules    rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+
+# Below M6 the abstract gives the real shapes within the core margin, where
+# only wires stand, and covers the rest of each layer
+set tile_abstract_detail 1.08
