@@ -55,6 +55,20 @@ add_pdn_stripe -grid tile_grid -layer M5 -width $tile_m5_width -pitch $tile_m5_p
 add_pdn_stripe -grid tile_grid -layer M5 -width $tile_m5_width -pitch $tile_m5_pitch -offset $m5_vss -nets VSS
 add_pdn_stripe -grid tile_grid -layer M6 -width $tile_m6_width -pitch $tile_m6_pitch -offset $m6_vdd -nets VDD
 add_pdn_stripe -grid tile_grid -layer M6 -width $tile_m6_width -pitch $tile_m6_pitch -offset $m6_vss -nets VSS
+
+# Edge straps. The port registers along the edges toggle with every flit,
+# and their VSS current ran along the M5 straps to the first VSS strap on M6,
+# 4.3 um in from the core edge, while the VDD straps start 1.6 um in (VSS
+# drop 4.8 mV at the south edge, tile run 07). One VSS strap close to each
+# edge, on M6 along the horizontal edges and on M5 along the vertical ones,
+# closes that gap. Each pair is symmetric about the centre line.
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+add_pdn_stripe -grid tile_grid -layer M6 -width $tile_m6_width -nets VSS -offset $tile_edge_strap_inset \
+    -pitch [expr {$core_y1 - $core_y0 - 2 * $tile_edge_strap_inset}] -number_of_straps 2
+add_pdn_stripe -grid tile_grid -layer M5 -width $tile_m5_width -nets VSS -offset $tile_edge_strap_inset \
+    -pitch [expr {$core_x1 - $core_x0 - 2 * $tile_edge_strap_inset}] -number_of_straps 2
+
 add_pdn_connect -grid tile_grid -layers {M1 M2}
 add_pdn_connect -grid tile_grid -layers {M2 M5}
 add_pdn_connect -grid tile_grid -layers {M5 M6}

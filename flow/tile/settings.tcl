@@ -36,12 +36,17 @@ set tile_guide_min_rows 4
 # Power grid
 # ----------------------------------------------------------------------------
 
+# M5 straps of 0.216 um take twice the cuts of 0.12 um ones at every
+# crossing. At 0.12 one M5-M6 crossing beside the local port carried 0.24 mA
+# and the worst drop was 0.68% (tile run 07); the wider straps cost about 4%
+# of the M5 tracks.
 set tile_rail_width   0.018
-set tile_m5_width     0.12
+set tile_m5_width     0.216
 set tile_m5_pitch     5.4
 set tile_m6_width     0.288
 set tile_m6_pitch     5.4
 set tile_supply_pins  M6
+set tile_edge_strap_inset 0.27
 
 # ----------------------------------------------------------------------------
 # Placement
