@@ -17,6 +17,7 @@ include tools/own_checks.mk
 include flow/tile.mk
 include flow/fabric.mk
 include flow/fabric_checks.mk
+include flow/ir_copies.mk
 include tools/equiv.mk
 
 # Simulation, model checking
@@ -52,7 +53,7 @@ handoff: tile-final tile-abstract fabric-final
 signoff: handoff
 	signoff run signoff/cnoc_tile.toml --out $(BUILD)/signoff/cnoc_tile
 	signoff run signoff/cnoc_fabric.toml --out $(BUILD)/signoff/cnoc_fabric
-	$(MAKE) -k own-checks fabric-flat-timing fabric-ir-per-copy tile-vt-share fabric-vt-share \
+	$(MAKE) -k own-checks fabric-flat-timing tile-ir-copies tile-vt-share fabric-vt-share \
 	    tile-check-floorplan fabric-check-floorplan tile-final-targets fabric-final-targets \
 	    tile-clock-slew fabric-clock-slew
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# fabric_checks.mk : fabric floorplan, flat timing and per-copy drop
+# fabric_checks.mk : fabric floorplan and flat timing checks
 # ============================================================================
 
 FCHK_DIR       := $(BUILD)/fabric_checks
@@ -12,8 +12,7 @@ FCHK_SETTINGS  := flow/fabric/settings.tcl
 FCHK_LIMITS    := signoff/cnoc_fabric.limits.toml
 FCHK_SOURCES   := signoff/cnoc_tile.power.toml
 
-.PHONY: fabric-check-floorplan fabric-check-cases fabric-flat-timing fabric-ir-per-copy
-.PHONY: fabric-flat-timing-case fabric-ir-per-copy-case
+.PHONY: fabric-check-floorplan fabric-check-cases fabric-flat-timing fabric-flat-timing-case
 .PHONY: fabric-clock-slew
 
 # ----------------------------------------------------------------------------
@@ -111,37 +110,3 @@ FCHK_SLEW_RUN = SLEW_DEF=$(FCHK_FABRIC)/6_final.def SLEW_SPEF=$(FCHK_FABRIC)/6_f
 
 fabric-clock-slew:
 	$(call CORNER_SESSIONS,fabric-clock-slew,$(FCHK_SLEW_DIR),$(call FCHK_SLEW_RUN,$$mode,$$corner),clock_slew)
-
-# ----------------------------------------------------------------------------
-# Static drop of each tile copy
-# ----------------------------------------------------------------------------
-
-FCHK_IR_DIR       := $(FCHK_DIR)/ir_per_copy
-FCHK_IR_THREADS   := 2
-FCHK_SIGNOFF      ?= $(BUILD)/signoff/cnoc_fabric
-FCHK_TILE_SIGNOFF ?= $(BUILD)/signoff/cnoc_tile
-
-# Ten power analyses of the tile in one session take about 11 minutes at two threads
-fabric-ir-per-copy:
-	@mkdir -p $(FCHK_IR_DIR)
-	@IR_SIGNOFF=$(FCHK_SIGNOFF) IR_TILE_SIGNOFF=$(FCHK_TILE_SIGNOFF) IR_TILE_DEF=$(FCHK_TILE)/6_final.def \
-	    IR_TILE_SPEF=$(FCHK_TILE)/6_final.spef IR_LIMITS=signoff/cnoc_tile.limits.toml IR_REPORTS=$(FCHK_IR_DIR) \
-	    openroad -no_splash -threads $(FCHK_IR_THREADS) -exit scripts/ir_per_copy.tcl > $(FCHK_IR_DIR)/ir_per_copy.log 2>&1; \
-	status=$$?; \
-	grep '^ir_per_copy\|^copy \|^u_tile\|^own' $(FCHK_IR_DIR)/ir_per_copy.log || tail -n 5 $(FCHK_IR_DIR)/ir_per_copy.log; \
-	test $$status -eq 0 && grep -q '^ir_per_copy: PASS' $(FCHK_IR_DIR)/ir_per_copy.log
-
-# The bad case is a fabric activity with a line that gives no duty
-FCHK_IR_CASE     := tests/cases/ir_per_copy_bad
-FCHK_IR_CASE_DIR := $(FCHK_DIR)/ir_per_copy_case
-
-fabric-ir-per-copy-case:
-	@mkdir -p $(FCHK_IR_CASE_DIR)
-	@! IR_SIGNOFF=$(FCHK_IR_CASE)/fabric IR_TILE_SIGNOFF=$(FCHK_IR_CASE)/tile IR_TILE_DEF=$(FCHK_IR_CASE)/tile/6_final.def \
-	    IR_TILE_SPEF=$(FCHK_IR_CASE)/tile/6_final.spef IR_LIMITS=signoff/cnoc_tile.limits.toml IR_REPORTS=$(FCHK_IR_CASE_DIR) \
-	    openroad -no_splash -exit scripts/ir_per_copy.tcl > $(FCHK_IR_CASE_DIR)/ir_per_copy.log 2>&1
-	@grep -q '^ir_per_copy: FAIL: unparsed line in $(FCHK_IR_CASE)/fabric/activity/activity.tcl: .*u_tile0.loc_in_head' \
-	    $(FCHK_IR_CASE_DIR)/ir_per_copy.log || \
-	    { echo "fabric-ir-per-copy-case: FAIL: the check did not reject the case for its reason, see $(FCHK_IR_CASE_DIR)"; exit 1; }
-	@grep '^ir_per_copy' $(FCHK_IR_CASE_DIR)/ir_per_copy.log
-	@echo "fabric-ir-per-copy-case: the per-copy drop check rejected the activity line without a duty"

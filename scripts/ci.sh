@@ -31,10 +31,21 @@ step() {
   grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF " "$log" | tail -n 40 || true
 }
 
+# Function: RTL, benches, coverage, mutants. These use one or two threads
+# each, so they run beside the flows, which take eight.
+(
+  step "tile function" signoff run signoff/cnoc_tile.toml --only lock,design,bench,coverage,mutants --out "$out/tile_function"
+  step "fabric function" signoff run signoff/cnoc_fabric.toml --only lock,design,bench,coverage,mutants --out "$out/fabric_function"
+  step "simulator benches" make sim-tile sim-fabric sim-tile-cases sim-fabric-cases
+  echo "function steps: $passed $failed ${failures[*]}"
+) > "$out/function.txt" 2>&1 &
+function_pid=$!
+
 # Tile flow at full size, through detailed routing
 step "tile flow" make tile-final tile-abstract
 step "tile route gate" make tile-route-gate
 step "tile floorplan targets" make tile-check-floorplan tile-vt-share
+step "tile pin band and abstract" make tile-check-band tile-check-abstract
 step "tile early" signoff run signoff/cnoc_tile.toml --early build/cnoc_tile/3_place.def --out "$out/tile_early"
 step "tile equivalence" make tile-equiv
 
@@ -47,13 +58,16 @@ step "fabric equivalence" make fabric-equiv
 step "fabric flat timing" make fabric-flat-timing
 
 # Own checks shown failing on their bad inputs
-step "own check cases" make tile-check-cases fabric-check-cases route-gate-case tile-equiv-case \
-  fabric-flat-timing-case fabric-ir-per-copy-case
+step "own check cases" make tile-check-cases tile-check-abstract-case fabric-check-cases route-gate-case \
+  tile-equiv-case fabric-flat-timing-case tile-ir-copies-case tile-clock-slew-case timing-excerpts-case
 
-# Function: RTL, benches, coverage, mutants; after the flows, so the benches
-# run on an idle machine and keep to their time
-step "tile function" signoff run signoff/cnoc_tile.toml --only lock,design,bench,coverage,mutants --out "$out/tile_function"
-step "fabric function" signoff run signoff/cnoc_fabric.toml --only lock,design,bench,coverage,mutants --out "$out/fabric_function"
+# Function checks of both levels, collected at the end
+wait "$function_pid"
+grep -v '^function steps:' "$out/function.txt"
+read -r _ _ function_passed function_failed function_failures < <(grep '^function steps:' "$out/function.txt" || echo "function steps: 0 1 function")
+passed=$((passed + function_passed))
+failed=$((failed + function_failed))
+[ -z "$function_failures" ] || failures+=($function_failures)
 
 echo
 if [ "$failed" -gt 0 ]; then

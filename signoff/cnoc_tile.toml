@@ -58,8 +58,13 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added by the layout flow after synthesis"
 
+# Run that gives the power. The drop of each tile copy sets it to that
+# copy's replay of the fabric virus run (-D workload=...).
+[vars]
+workload = "test=workload"
+
 # Power from the router bench's replay of the virus
 [power]
-workload = "test=workload"
+workload = "$workload"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"

@@ -216,8 +216,12 @@ package cnoc_tile_bench_pkg;
     // Called by the bench module after every clock edge
     function void clock_edge();
       cycle++;
-      observe();
-      drive();
+      if (replaying) begin
+        replay_edge();
+      end else begin
+        observe();
+        drive();
+      end
       if (cycle > watchdog_cycles) begin
         bench_error($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
         finish_run();
@@ -1788,6 +1792,197 @@ package cnoc_tile_bench_pkg;
     endtask
 
     // ========================================================================
+    // Replay of one tile copy from the fabric virus run
+    // ========================================================================
+
+    // Field order of the fabric bench's tile probe. Packed arrays put port 0
+    // at the top, as the probe writes them.
+    typedef struct packed {
+      logic            rst_n;
+      straps_t         straps;
+      flit_t [0:4]     flit;
+      logic [0:3][7:0] cong;
+      logic [0:4][2:0] credit;
+    } replay_inputs_t;
+
+    typedef struct packed {
+      flit_t [0:4]     flit;
+      logic [0:3][7:0] cong;
+      logic [0:4][2:0] credit;
+    } replay_outputs_t;
+
+    int              replay_file;
+    int              replay_copy;
+    bit              replaying;
+    bit              replay_done;
+    bit              replay_window;
+    bit              replay_comparing;
+    bit              replay_have_expect;
+    replay_outputs_t replay_expect;
+    longint          replay_compared;
+    longint          replay_stream_misses;
+    longint          replay_idle_misses;
+    longint          replay_window_cycles;
+    longint          replay_window_flits [5];
+
+    // Flits, credits and congestion figures must match in every cycle; the
+    // other fields of an idle flit are counted apart, because data registers
+    // without reset start from any value in a netlist.
+    function void replay_compare(replay_outputs_t seen);
+      replay_outputs_t seen_stream;
+      replay_outputs_t expect_stream;
+      seen_stream   = seen;
+      expect_stream = replay_expect;
+      for (int port = 0; port < 5; port++) begin
+        if (replay_expect.flit[port].valid !== 1'b1) begin
+          seen_stream.flit[port]         = '0;
+          expect_stream.flit[port]       = '0;
+          seen_stream.flit[port].valid   = seen.flit[port].valid;
+          expect_stream.flit[port].valid = replay_expect.flit[port].valid;
+        end
+      end
+      replay_compared++;
+      if (seen_stream !== expect_stream) begin
+        replay_stream_misses++;
+        for (int port = 0; port < 5; port++) begin
+          if (seen_stream.flit[port] !== expect_stream.flit[port]) begin
+            bench_error($sformatf("replay: port %0d flit %h, the fabric's copy gave %h", port,
+                                  seen.flit[port], replay_expect.flit[port]));
+          end
+          if (seen.credit[port] !== replay_expect.credit[port]) begin
+            bench_error($sformatf("replay: port %0d credit %b, the fabric's copy gave %b", port,
+                                  seen.credit[port], replay_expect.credit[port]));
+          end
+        end
+        for (int port = 0; port < 4; port++) begin
+          if (seen.cong[port] !== replay_expect.cong[port]) begin
+            bench_error($sformatf("replay: ring port %0d congestion figure %h, the fabric's copy gave %h",
+                                  port, seen.cong[port], replay_expect.cong[port]));
+          end
+        end
+      end else if (seen !== replay_expect) begin
+        replay_idle_misses++;
+      end
+    endfunction
+
+    function void replay_edge();
+      replay_outputs_t                     seen;
+      replay_inputs_t                      pins;
+      logic [$bits(replay_inputs_t)-1:0]   pins_word;
+      logic [$bits(replay_outputs_t)-1:0]  expect_word;
+      int                                  flag;
+      int                                  count;
+
+      if (replay_done) begin
+        return;
+      end
+      for (int port = 0; port < 5; port++) begin
+        seen.flit[port]   = pin_out_flit[port];
+        seen.credit[port] = pin_in_credit[port];
+      end
+      for (int port = 0; port < 4; port++) begin
+        seen.cong[port] = pin_out_cong[port];
+      end
+      if (replay_have_expect && replay_comparing) begin
+        replay_compare(seen);
+      end
+      if (replay_window) begin
+        replay_window_cycles++;
+        for (int port = 0; port < 5; port++) begin
+          replay_window_flits[port] += longint'(pin_out_flit[port].valid === 1'b1);
+        end
+      end
+
+      count = $fscanf(replay_file, "%d %h %h\n", flag, pins_word, expect_word);
+      if (count != 3) begin
+        replay_done = 1'b1;
+        for (int port = 0; port < 5; port++) begin
+          next_in_flit[port].valid = 1'b0;
+          next_out_credit[port]    = 3'b000;
+        end
+        return;
+      end
+      pins = replay_inputs_t'(pins_word);
+      for (int port = 0; port < 5; port++) begin
+        next_in_flit[port]    = pins.flit[port];
+        next_out_credit[port] = pins.credit[port];
+      end
+      for (int port = 0; port < 4; port++) begin
+        next_in_cong[port] = pins.cong[port];
+      end
+      next_rst_n         = pins.rst_n;
+      straps             = pins.straps;
+      replay_expect      = replay_outputs_t'(expect_word);
+      replay_have_expect = 1'b1;
+
+      // Outputs are compared from the first edge after the fabric releases
+      // the copy's reset
+      if (pin_rst_n === 1'b1) begin
+        replay_comparing = 1'b1;
+      end
+      if (flag != 0 && !replay_window) begin
+        replay_window = 1'b1;
+        note($sformatf("FIGURE workload_start_ns %0.1f", real'(cycle) * period_ns));
+      end
+    endfunction
+
+    task test_replay();
+      string path;
+      watchdog_cycles = 20000;
+      replay_copy     = -1;
+      void'($value$plusargs("copy=%d", replay_copy));
+      if (!$value$plusargs("stimulus=%s", path)) begin
+        bench_error("replay: no +stimulus file given");
+        finish_run();
+        return;
+      end
+      replay_file = $fopen(path, "r");
+      if (replay_file == 0) begin
+        bench_error($sformatf("replay: cannot read %s", path));
+        finish_run();
+        return;
+      end
+      for (int port = 0; port < 5; port++) begin
+        replay_window_flits[port] = 0;
+      end
+      replay_compared      = 0;
+      replay_stream_misses = 0;
+      replay_idle_misses   = 0;
+      replay_window_cycles = 0;
+      replaying            = 1'b1;
+
+      while (!replay_done) begin
+        tick();
+      end
+      $fclose(replay_file);
+      note($sformatf("FIGURE workload_end_ns %0.1f", real'(cycle) * period_ns));
+
+      // The ports stay idle for a few cycles, so that the window ends inside
+      // the run
+      run(20);
+
+      // The straps of the file must name the copy asked for
+      if (node_of(straps) != replay_copy) begin
+        bench_error($sformatf("replay: %s holds router %0d, not copy %0d", path, node_of(straps),
+                              replay_copy));
+      end
+      if (replay_window_cycles == 0) begin
+        bench_error($sformatf("replay: %s has no virus window", path));
+      end
+      for (int port = 0; port < 5; port++) begin
+        note($sformatf("replay: port %0d (direction %0d) out %0.3f flits per cycle", port,
+                       dir_of_port(straps, port),
+                       real'(replay_window_flits[port]) / real'(replay_window_cycles > 0 ? replay_window_cycles : 1)));
+      end
+      note($sformatf("replay: copy %0d, %0d window cycles, %0d cycles compared, %0d with a stream mismatch, %0d with idle fields apart",
+                     replay_copy, replay_window_cycles, replay_compared, replay_stream_misses,
+                     replay_idle_misses));
+      note($sformatf("FIGURE replay_mismatch_cycles %0d", replay_stream_misses));
+      note($sformatf("FIGURE cycles %0d", cycle));
+      finish_run();
+    endtask
+
+    // ========================================================================
     // Construction and run selection
     // ========================================================================
 
@@ -1850,6 +2045,7 @@ package cnoc_tile_bench_pkg;
         "workload": test_workload();
         "sideband": test_sideband();
         "stream":   test_stream();
+        "replay":   test_replay();
         default: begin
           bench_error($sformatf("unknown run %s", test_name));
           finish_run();

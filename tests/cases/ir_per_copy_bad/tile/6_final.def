@@ -1,1 +1,0 @@
-VERSION 5.8 ;
