@@ -180,3 +180,40 @@ sim-fabric-cases:
 	$(call SIMF_CASE,cnoc_dateline_vc_kept,+test=r2,escape VC 0. expected 1)
 	$(call SIMF_CASE,cnoc_injection_vc1_kept,+test=r2,escape VC 1. expected 0)
 	$(call SIMF_CASE_POPPY,cnoc_local_credit_no_reset,+test=reset_start +minimum=both,unknown ready. valid or credit)
+
+# ----------------------------------------------------------------------------
+# Pin record of every tile copy
+# ----------------------------------------------------------------------------
+
+# The virus run with a recorder bound into each tile copy. It writes one
+# stimulus file per copy for the router bench's replay, from reset to the
+# end of the first SIMF_RECORD_CYCLES cycles of the virus window.
+SIMF_RECORD_DIR    := $(BUILD)/tile_ir_copies/stimulus
+SIMF_RECORD_CYCLES := 3000
+SIMF_RECORD_BIN    := $(SIMF_DIR)/record/V$(SIMF_TOP)
+SIMF_RECORD_PROBE  := tb/fabric/cnoc_tile_probe.sv
+
+$(SIMF_RECORD_BIN): $(SIMF_STAMP) $(SIMF_RECORD_PROBE)
+	@rm -rf $(SIMF_DIR)/record
+	$(SIMF_VERILATOR) $(SIMF_VFLAGS) -Mdir $(SIMF_DIR)/record $(SIMF_SOURCES) $(SIMF_RECORD_PROBE) \
+	  > $(SIMF_DIR)/record_build.log 2>&1 || { tail -30 $(SIMF_DIR)/record_build.log; exit 1; }
+
+.PHONY: sim-fabric-record
+sim-fabric-record: $(SIMF_RECORD_DIR)/record.log
+
+# Redone only when the bench or the design changes
+$(SIMF_RECORD_DIR)/record.log: $(SIMF_RECORD_BIN)
+	@rm -rf $(SIMF_RECORD_DIR)
+	@mkdir -p $(SIMF_RECORD_DIR)
+	@log=$(SIMF_RECORD_DIR)/record.run; \
+	timeout 600 $(SIMF_RECORD_BIN) +test=workload +record=$(SIMF_RECORD_DIR) \
+	  +record_cycles=$(SIMF_RECORD_CYCLES) +period_ns=$(SIMF_PERIOD) > $$log 2>&1; rc=$$?; \
+	grep '^probe:' $$log; \
+	recorded=$$(grep -c '^probe: u_tile[0-7] recorded $(SIMF_RECORD_CYCLES) window cycles' $$log); \
+	last=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	if [ $$rc -ne 0 ] || [ "$$last" != "BENCH PASS" ] || [ $$recorded -ne 8 ]; then \
+	  echo "sim-fabric-record: FAIL: exit $$rc, $$recorded of 8 copies recorded, verdict '$$last'"; \
+	  rm -f $(SIMF_RECORD_DIR)/*.stim; exit 1; \
+	fi; \
+	mv $$log $@; \
+	echo "sim-fabric-record: PASS: 8 copies recorded in $(SIMF_RECORD_DIR)"

@@ -130,3 +130,43 @@ endef
 sim-tile-cases:
 	$(call SIMT_CASE,cnoc_route_table_yminus_unheld,+test=directed,left on direction)
 	$(call SIMT_CASE,cnoc_handover_extra_bubble,+test=stream,flits per cycle. below)
+
+# ----------------------------------------------------------------------------
+# Replay of each tile copy
+# ----------------------------------------------------------------------------
+
+# Every copy's pins from the fabric virus run, on the RTL; each run must give
+# the copy's recorded outputs in every cycle
+SIMT_REPLAY_COPIES := 0 1 2 3 4 5 6 7
+
+.PHONY: sim-tile-replay sim-tile-replay-case
+sim-tile-replay: simt-build sim-fabric-record
+	@failed=0; \
+	for copy in $(SIMT_REPLAY_COPIES); do \
+	  log=$(SIMT_DIR)/replay_$$copy.log; \
+	  timeout 120 $(SIMT_BINARY) +test=replay +copy=$$copy +stimulus=$(SIMF_RECORD_DIR)/copy$$copy.stim \
+	    $(SIMT_PERIOD) > $$log 2>&1; \
+	  verdict=$$(grep -v '^- ' $$log | tail -n 1); \
+	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	  echo "$$(grep '^replay: copy' $$log || echo "replay: copy $$copy, no summary"); $$verdict"; \
+	done; \
+	exit $$failed
+
+# One credit bit of copy 0's recorded outputs is flipped inside the window;
+# the replay must fail on that cycle alone
+SIMT_REPLAY_CASE_LINE := 1500
+
+sim-tile-replay-case: simt-build sim-fabric-record
+	@stimulus=$(SIMT_DIR)/replay_case.stim; log=$(SIMT_DIR)/replay_case.log; \
+	awk -v line=$(SIMT_REPLAY_CASE_LINE) 'NR == line { \
+	    last = index("0123456789abcdef", substr($$0, length($$0), 1)); \
+	    $$0 = substr($$0, 1, length($$0) - 1) substr("1032547698badcfe", last, 1) } { print }' \
+	    $(SIMF_RECORD_DIR)/copy0.stim > $$stimulus; \
+	test $$(cmp -l $(SIMF_RECORD_DIR)/copy0.stim $$stimulus | wc -l) -eq 1 || \
+	    { echo "sim-tile-replay-case: FAIL: the bad stimulus was not made"; exit 1; }; \
+	timeout 120 $(SIMT_BINARY) +test=replay +copy=0 +stimulus=$$stimulus $(SIMT_PERIOD) > $$log 2>&1; \
+	grep '^replay: copy\|^ERROR' $$log; \
+	grep -q '^replay: copy 0, .* 1 with a stream mismatch' $$log && \
+	    [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH FAIL" ] || \
+	    { echo "sim-tile-replay-case: FAIL: the replay did not reject the flipped credit, see $$log"; exit 1; }
+	@echo "sim-tile-replay-case: the replay rejected the flipped credit bit"
