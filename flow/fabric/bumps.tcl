@@ -12,11 +12,17 @@ source flow/fabric/bump_sites.tcl
 # Feed points
 # ----------------------------------------------------------------------------
 
-# A bump feeds every M9 strap of its own net under its pad, at the pad's
-# centre line and near both pad edges
+# A bump feeds every M9 strap of its own net under its pad, along the whole
+# pad. Each point stands for a 2 um square, so points 2 um apart cover the
+# strap from one pad edge to the other. Three points a strap fed only 6 of
+# its 16 um, and the tiles' pins read 14 to 15 mV on VSS in a trial of the
+# top's grid.
 set half [expr {$fabric_bump_size / 2.0}]
 set reach [expr {$half - $fabric_mesh_width / 2.0}]
-set along [list [expr {-$half + 1.0}] 0.0 [expr {$half - 1.0}]]
+set along {}
+for {set step [expr {-$half + 1.0}]} {$step < $half} {set step [expr {$step + 2.0}]} {
+    lappend along $step
+}
 set points(VDD) {}
 set points(VSS) {}
 set bumps(VDD) 0

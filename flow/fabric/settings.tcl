@@ -54,6 +54,13 @@ set fabric_bump_size         16.0
 set fabric_m6_m7_cut_pitch   {0.34 0.08}
 set fabric_m8_m9_cut_pitch   0.114
 
+# Straps over the top's own cell regions
+set fabric_m3_width          0.090
+set fabric_m3_per_m7_pitch   3
+set fabric_m6_width          0.288
+set fabric_m6_pitch          5.4
+set fabric_m6_rows_apart     9
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -114,6 +121,10 @@ set fabric_clock_wire_layer   M5
 set fabric_clock_cluster_size 24
 set fabric_clock_cluster_span 24.0
 set fabric_clock_slew_ps      60.0
+
+# A trunk wire of 101 um (x plus y) from a BUFx6f gave 72 ps at the next
+# buffer's input at SS (fabric run 08), so the tree buffers every 60 um
+set fabric_clock_buffer_distance 60.0
 
 # ----------------------------------------------------------------------------
 # Timing repair and routing
