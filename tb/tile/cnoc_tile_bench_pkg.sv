@@ -1912,6 +1912,7 @@ package cnoc_tile_bench_pkg;
       end
       next_rst_n         = pins.rst_n;
       straps             = pins.straps;
+      pin_straps         = pins.straps;
       replay_expect      = replay_outputs_t'(expect_word);
       replay_have_expect = 1'b1;
 
