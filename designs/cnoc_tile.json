@@ -51,7 +51,8 @@
       "+test=random +seed=1 +loop=6",
       "+test=random +seed=2 +loop=8",
       "+test=random +seed=3 +loop=10",
-      "+test=random +seed=4 +loop=0"
+      "+test=random +seed=4 +loop=0",
+      "+test=stream"
     ],
     "timescale": "1ns/1ps"
   },

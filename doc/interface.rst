@@ -189,9 +189,11 @@ tile in the next cycle, and the cluster's credit pulses are ignored. Every
 credit from the unit to the tile leaves from a register of the unit. After a
 rise of the cluster's ready, the first credits that the cluster advertises on
 each VC are swallowed up to the number the tile still held toward the
-cluster, so the tile ends with exactly the cluster's depth in credits. Until
-the cluster's first credit arrives, the unit can still forward flits for
-which the tile held credits, never more than the cluster's depth. The rest of a packet whose
+cluster, so the tile ends with exactly the cluster's depth in credits. The
+tile can spend the credits that it held at the rise in the cycles after it,
+before or after the cluster's first credits arrive, so up to the cluster's
+depth of flits on each VC can reach the cluster ahead of its own credits.
+The rest of a packet whose
 earlier flits were dropped, or that was cut by a ready fall, is dropped even
 after the ready rises, with its credit returned to the tile in the next
 cycle, so the first flit the cluster receives on each VC after the rise is a
@@ -216,8 +218,8 @@ No.  Obligation
 5    Send flits only against credits, and keep to the flit rules of section 3.1.
 6    At its own ready rise, have an empty buffer, advertise one credit per buffer
      entry (at most 15 per VC), and then return one credit per freed entry.
-7    Accept flits that arrive after its ready rise and before its first credit
-     has reached the fabric (section 4.3).
+7    After its ready rise, accept on each VC up to its depth of flits that
+     arrive ahead of the credits it advertises (section 4.3).
 8    Accept a packet whose tail has ``error`` set and ``data`` 0.
 ===  ==============================================================================
 

@@ -259,8 +259,10 @@ also limited by its input VC, which routes the next head only after the tail
 has left (section 4.1), so a stream of P-flit packets on one VC moves at most
 P / (P + 1) flits per cycle. At depth 5 a lone VC of 4-flit packets therefore
 moves min(5/6, 4/5) = 0.80 flit per cycle on a direct link and 5/8 = 0.625 on
-a stretched one. The router bench's ``stream`` run measures both against
-these bounds. A port with k usable VCs moves min(1, k x FIFO_DEPTH / loop) flits
+a stretched one. The router bench's ``stream`` run measures 0.800 and 0.615
+and passes at 98% of each bound. On the 8-cycle loop a packet takes 6.5
+cycles instead of 6.4, because the hand-over cycle and the credit return do
+not fully overlap. A port with k usable VCs moves min(1, k x FIFO_DEPTH / loop) flits
 per cycle. The dateline leaves many X channels with two usable VCs, for example
 VC 1 is never used on the X+ channel that leaves x = 0, while local ports use
 all three. The derived port rates in flits per cycle are listed in the

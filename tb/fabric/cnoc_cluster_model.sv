@@ -54,7 +54,8 @@ module cnoc_cluster_model
 
   int            occupancy [3];
   int            unadvertised [3];
-  int            granted [3];
+  int            first_credits [3];
+  int            allowance [3];
   int            credit_wait [3];
 
   initial begin
@@ -69,7 +70,8 @@ module cnoc_cluster_model
       slot_active[v]  = 0;
       occupancy[v]    = 0;
       unadvertised[v] = 0;
-      granted[v]      = 0;
+      first_credits[v] = 0;
+      allowance[v]    = 0;
       credit_wait[v]  = 0;
     end
     loc_in_valid   = 0;
@@ -337,20 +339,29 @@ module cnoc_cluster_model
         if (receiver_up) begin
           board.terminate(ROUTER);
         end
+        // The tile may spend the credits it held at the rise before the
+        // cluster's first credits reach it, so the whole buffer counts as
+        // granted from the rise and the first advertisement adds nothing.
         for (int i = 0; i < 3; i++) begin
-          occupancy[i]    = 0;
-          granted[i]      = 0;
-          unadvertised[i] = buffer_depth[ROUTER];
+          occupancy[i]     = 0;
+          allowance[i]     = buffer_depth[ROUTER];
+          unadvertised[i]  = buffer_depth[ROUTER];
+          first_credits[i] = buffer_depth[ROUTER];
         end
       end else begin
         if (loc_out_valid) begin
           v = int'(loc_out_vc);
           if (v < 3) begin
-            if (granted[v] == 0) begin
-              fail($sformatf("router %0d vc %0d: flit ejected without a credit", ROUTER, v));
+            if (allowance[v] == 0) begin
+              fail($sformatf("router %0d vc %0d: flit ejected beyond the %0d entries the cluster advertised",
+                             ROUTER, v, buffer_depth[ROUTER]));
             end else begin
-              granted[v]--;
-              occupancy[v]++;
+              allowance[v]--;
+            end
+            occupancy[v]++;
+            if (occupancy[v] > buffer_depth[ROUTER]) begin
+              fail($sformatf("router %0d vc %0d: cluster buffer overflow, %0d flits in %0d entries",
+                             ROUTER, v, occupancy[v], buffer_depth[ROUTER]));
             end
           end
           board.receive(ROUTER, v, loc_out_head, loc_out_tail, loc_out_error,
@@ -389,7 +400,11 @@ module cnoc_cluster_model
             credit_wait[i]--;
           end else if (unadvertised[i] > 0) begin
             unadvertised[i]--;
-            granted[i]++;
+            if (first_credits[i] > 0) begin
+              first_credits[i]--;
+            end else begin
+              allowance[i]++;
+            end
             credit_out[i]  = 1;
             credit_wait[i] = credit_spacing[ROUTER] - 1;
           end

@@ -55,7 +55,9 @@ module cnoc_fabric_tb;
   localparam real PCLK_PERIOD_NS = 10.0;
   localparam real PCLK_PHASE_NS  = 3.37;
 
-  localparam longint WATCHDOG_CYCLES = 400_000;
+  // The longest run, resets, ends at 35,362 cycles, so the watchdog leaves it
+  // 70% more. A longer random run sets its own limit with +watchdog.
+  localparam longint WATCHDOG_CYCLES = 60_000;
 
   // ==========================================================================
   // Clocks, resets and ports
@@ -1923,8 +1925,11 @@ module cnoc_fabric_tb;
   end
 
   initial begin
-    wait (cycle > WATCHDOG_CYCLES);
-    fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, WATCHDOG_CYCLES));
+    longint limit;
+    limit = WATCHDOG_CYCLES;
+    void'($value$plusargs("watchdog=%d", limit));
+    wait (cycle > limit);
+    fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, limit));
     $display("BENCH FAIL");
     $finish;
   end

@@ -1469,10 +1469,11 @@ package cnoc_tile_bench_pkg;
 
     // One escape VC streams straight through router 1 from X- to X+ in
     // back-to-back packets, with both neighbours on the same credit loop.
-    // The credit loop allows min(1, FIFO_DEPTH / loop) flits per cycle. A
-    // packet may take at most one cycle more than that allows, for the
-    // hand-over to the next packet, so the rate must reach
-    // length / (length / bound + 1).
+    // The rate must come within 2% of min(FIFO_DEPTH / loop, length /
+    // (length + 1)), which leaves room for the start of the window but not
+    // for a credit loop one cycle longer (5/7 against 0.80 at depth 5).
+    localparam real STREAM_TOLERANCE = 0.02;
+
     task stream_measure(int loop, int length);
       int     in_port;
       int     out_port;
@@ -1517,14 +1518,14 @@ package cnoc_tile_bench_pkg;
       drain(400, "stream");
 
       bound = real'(FIFO_DEPTH) / real'(loop);
-      if (bound > 1.0) begin
-        bound = 1.0;
+      if (bound > real'(length) / real'(length + 1)) begin
+        bound = real'(length) / real'(length + 1);
       end
-      required = real'(length) / (real'(length) / bound + 1.0);
+      required = bound * (1.0 - STREAM_TOLERANCE);
       rate     = real'(flits) / real'(window);
       note($sformatf("stream: loop %0d, %0d-flit packets, %0d flits and %0d heads in %0d cycles",
                      loop, length, flits, heads, window));
-      note($sformatf("stream: loop %0d rate %0.3f, credit bound %0.3f, required %0.3f", loop, rate,
+      note($sformatf("stream: loop %0d rate %0.3f, bound %0.3f, required %0.3f", loop, rate,
                      bound, required));
       if (heads > 0) begin
         note($sformatf("stream: loop %0d takes %0.2f cycles per packet, %0.2f at the bound", loop,
