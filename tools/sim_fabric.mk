@@ -142,7 +142,8 @@ sim-fabric-poppy-resets: $(SIMF_STAMP)
 # Bench checks on their bad inputs
 # ----------------------------------------------------------------------------
 
-# Arguments: patch name in tests/cases, plusargs, text of the expected error
+# Arguments: patch name in tests/cases, plusargs, text of the expected error,
+# and for SIMF_CASE any further Verilator options
 define SIMF_CASE_COPY
 	@rm -rf $(SIMF_DIR)/case_$(1) && mkdir -p $(SIMF_DIR)/case_$(1) && cp -r rtl model tb $(SIMF_DIR)/case_$(1)/
 	@patch -s -p1 -d $(SIMF_DIR)/case_$(1) < tests/cases/$(1).patch || \
@@ -160,7 +161,7 @@ endef
 define SIMF_CASE
 	$(call SIMF_CASE_COPY,$(1))
 	@cd $(SIMF_DIR)/case_$(1) && \
-	$(SIMF_VERILATOR) $(SIMF_VFLAGS) -Mdir obj $(SIMF_SOURCES) > build.log 2>&1 || \
+	$(SIMF_VERILATOR) $(SIMF_VFLAGS) $(4) -Mdir obj $(SIMF_SOURCES) > build.log 2>&1 || \
 	    { echo "sim-fabric-cases: FAIL: the bench does not build with $(1).patch"; exit 1; }; \
 	timeout 300 obj/V$(SIMF_TOP) $(2) +period_ns=$(SIMF_PERIOD) > run.log 2>&1; rc=$$?; \
 	$(call SIMF_CASE_VERDICT,$(1),$(2),$(3))
@@ -175,10 +176,14 @@ define SIMF_CASE_POPPY
 	$(call SIMF_CASE_VERDICT,$(1),$(2),$(3))
 endef
 
+# The swallow case is built without the RTL's assertions. The tile's credit
+# counter check would stop the run first, and the netlist runs, which have no
+# assertions, rely on the cluster model's own check.
 .PHONY: sim-fabric-cases
 sim-fabric-cases:
 	$(call SIMF_CASE,cnoc_dateline_vc_kept,+test=r2,escape VC 0. expected 1)
 	$(call SIMF_CASE,cnoc_injection_vc1_kept,+test=r2,escape VC 1. expected 0)
+	$(call SIMF_CASE,cnoc_local_credit_not_swallowed,+test=cluster_reset,beyond the [0-9]+ entries the cluster advertised,--no-assert)
 	$(call SIMF_CASE_POPPY,cnoc_local_credit_no_reset,+test=reset_start +minimum=both,unknown ready. valid or credit)
 
 # ----------------------------------------------------------------------------

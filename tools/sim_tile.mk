@@ -16,8 +16,7 @@ SIMT_BENCH   := model/cnoc_ref_pkg.sv tb/tile/cnoc_tile_tb_pkg.sv tb/tile/cnoc_t
                 tb/tile/cnoc_tile_tb.sv
 SIMT_SOURCES := $(SIMT_RTL) $(SIMT_MODELS) $(SIMT_BENCH)
 
-# Run name and plusargs. The sign-off configuration lists the same plusargs,
-# except those of stream.
+# Run name and plusargs, the same as the sign-off configuration lists
 SIMT_RUNS := workload:+test=workload \
              peak:+test=peak \
              sideband:+test=sideband \
@@ -130,6 +129,7 @@ endef
 sim-tile-cases:
 	$(call SIMT_CASE,cnoc_route_table_yminus_unheld,+test=directed,left on direction)
 	$(call SIMT_CASE,cnoc_handover_extra_bubble,+test=stream,flits per cycle. below)
+	$(call SIMT_CASE,cnoc_credit_late_use,+test=stream,flits per cycle. below)
 
 # ----------------------------------------------------------------------------
 # Replay of each tile copy
