@@ -51,8 +51,8 @@ handoff: tile-final tile-abstract fabric-final
 # Whole sign-off of every level, tile first, then the project's own checks
 .PHONY: signoff
 signoff: handoff
-	signoff run signoff/cnoc_tile.toml --out $(BUILD)/signoff/cnoc_tile
-	signoff run signoff/cnoc_fabric.toml --out $(BUILD)/signoff/cnoc_fabric
+	signoff run signoff/cnoc_tile.toml --record --out $(BUILD)/signoff/cnoc_tile
+	signoff run signoff/cnoc_fabric.toml --record --out $(BUILD)/signoff/cnoc_fabric
 	$(MAKE) -k own-checks fabric-flat-timing tile-ir-copies tile-vt-share fabric-vt-share \
 	    tile-check-floorplan fabric-check-floorplan tile-final-targets fabric-final-targets \
 	    tile-clock-slew fabric-clock-slew

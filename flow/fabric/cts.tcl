@@ -31,13 +31,7 @@ set bank_region [$block findRegion counter_bank]
 if {$bank_region eq "NULL"} {
     error "cts: no counter_bank region in the placed design"
 }
-set bank_boxes {}
-foreach box [$bank_region getBoundaries] {
-    lappend bank_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-set bank_cells {}
 foreach group [$bank_region getGroups] {
-    set bank_cells [concat $bank_cells [$group getInsts]]
     odb::dbGroup_destroy $group
 }
 odb::dbRegion_destroy $bank_region
@@ -53,21 +47,7 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -sink_clustering_size $fabric_clock_cluster_size \
     -sink_clustering_max_diameter $fabric_clock_cluster_span \
-    -distance_between_buffers $fabric_clock_buffer_distance \
     -apply_ndr none
-
-# The region comes back once the tree stands, so that legalization after
-# repair keeps the bank in the strip. Without it two bank registers ended
-# up to 1 um below the strip (fabric run 08).
-set bank_region [odb::dbRegion_create $block counter_bank]
-$bank_region setRegionType INCLUSIVE
-foreach box $bank_boxes {
-    odb::dbBox_create $bank_region {*}$box
-}
-set bank_group [odb::dbGroup_create $bank_region counter_bank_cells]
-foreach inst $bank_cells {
-    $bank_group addInst $inst
-}
 
 # ----------------------------------------------------------------------------
 # Port budgets after the tree

@@ -23,8 +23,12 @@ set_thread_count $::env(NUM_CORES)
 # Global route
 # ----------------------------------------------------------------------------
 
-# Without -allow_congestion the router stops on overflow
-global_route -congestion_report_file $reports/5_global_route_congestion.rpt -verbose
+# The last overflow of the top sits in gcells that straddle a tile edge,
+# where the abstract and the keep-out leave no horizontal capacity and a
+# pin still has to be reached (capacity 0, usage 1, fabric run 12). The
+# detailed router reaches those pins through the band, so global routing
+# goes on with them, and the route gate judges the result.
+global_route -congestion_report_file $reports/5_global_route_congestion.rpt -verbose -allow_congestion
 
 estimate_parasitics -global_routing
 timing_summary 5_global_route $reports

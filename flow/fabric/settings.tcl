@@ -122,10 +122,6 @@ set fabric_clock_cluster_size 24
 set fabric_clock_cluster_span 24.0
 set fabric_clock_slew_ps      60.0
 
-# A trunk wire of 101 um (x plus y) from a BUFx6f gave 72 ps at the next
-# buffer's input at SS (fabric run 08), so the tree buffers every 60 um
-set fabric_clock_buffer_distance 60.0
-
 # ----------------------------------------------------------------------------
 # Timing repair and routing
 # ----------------------------------------------------------------------------
