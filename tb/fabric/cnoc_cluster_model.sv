@@ -66,13 +66,13 @@ module cnoc_cluster_model
     fabric_seen_low = 1;
     receiver_up    = 0;
     for (int v = 0; v < 3; v++) begin
-      credits[v]      = 0;
-      slot_active[v]  = 0;
-      occupancy[v]    = 0;
-      unadvertised[v] = 0;
+      credits[v]       = 0;
+      slot_active[v]   = 0;
+      occupancy[v]     = 0;
+      unadvertised[v]  = 0;
       first_credits[v] = 0;
-      allowance[v]    = 0;
-      credit_wait[v]  = 0;
+      allowance[v]     = 0;
+      credit_wait[v]   = 0;
     end
     loc_in_valid   = 0;
     loc_in_vc      = 0;
