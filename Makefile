@@ -50,12 +50,15 @@ handoff: tile-final tile-abstract fabric-final
 
 # Whole sign-off of every level, tile first, then the project's own checks
 .PHONY: signoff
+# A failed level does not stop the rest, and the target fails at the end
 signoff: handoff
-	signoff run signoff/cnoc_tile.toml --record --out $(BUILD)/signoff/cnoc_tile
-	signoff run signoff/cnoc_fabric.toml --record --out $(BUILD)/signoff/cnoc_fabric
-	$(MAKE) -k own-checks fabric-flat-timing tile-ir-copies tile-vt-share fabric-vt-share \
+	@status=0; \
+	signoff run signoff/cnoc_tile.toml --record --out $(BUILD)/signoff/cnoc_tile || status=1; \
+	signoff run signoff/cnoc_fabric.toml --record --out $(BUILD)/signoff/cnoc_fabric || status=1; \
+	$(MAKE) -k -j 4 own-checks fabric-flat-timing tile-ir-copies tile-vt-share fabric-vt-share \
 	    tile-check-floorplan fabric-check-floorplan tile-final-targets fabric-final-targets \
-	    tile-clock-slew fabric-clock-slew
+	    tile-clock-slew fabric-clock-slew || status=1; \
+	exit $$status
 
 # Routed level gate: DRC markers and slack of the final stage
 .PHONY: tile-route-gate fabric-route-gate route-gate-case

@@ -15,18 +15,22 @@ IRC_LIMITS  := signoff/cnoc_tile.limits.toml
 # ----------------------------------------------------------------------------
 
 # One tile power and ir run per copy, each on the router bench's replay of
-# that copy's pins from the fabric virus run. The runs go one at a time, and
-# a run that fails still leaves its report for the table to judge.
-tile-ir-copies: sim-fabric-record
+# that copy's pins from the fabric virus run. The copies are targets of their
+# own, so that make -j runs them side by side. A run that fails still leaves
+# its report for the table to judge.
+IRC_RUNS := $(addprefix tile-ir-copy-,$(IRC_COPIES))
+
+.PHONY: $(IRC_RUNS)
+$(IRC_RUNS): tile-ir-copy-%: sim-fabric-record
 	@mkdir -p $(IRC_DIR)
-	@for copy in $(IRC_COPIES); do \
-	  start=$$(date +%s); \
-	  signoff run signoff/cnoc_tile.toml --only power,ir -j $(IRC_THREADS) \
-	    -D "workload=+test=replay +copy=$$copy +stimulus=$(SIMF_RECORD_DIR)/copy$$copy.stim" \
-	    --out $(IRC_SIGNOFF)/cnoc_tile_copy$$copy > $(IRC_DIR)/copy$$copy.log 2>&1; \
-	  verdict=$$(grep -o '^SIGNOFF [A-Z]*' $(IRC_DIR)/copy$$copy.log || echo "no verdict"); \
-	  echo "u_tile$$copy: $$verdict, $$(( $$(date +%s) - start )) s"; \
-	done
+	@start=$$(date +%s); \
+	signoff run signoff/cnoc_tile.toml --only power,ir -j $(IRC_THREADS) \
+	    -D "workload=+test=replay +copy=$* +stimulus=$(SIMF_RECORD_DIR)/copy$*.stim" \
+	    --out $(IRC_SIGNOFF)/cnoc_tile_copy$* > $(IRC_DIR)/copy$*.log 2>&1; \
+	verdict=$$(grep -o '^SIGNOFF [A-Z]*' $(IRC_DIR)/copy$*.log || echo "no verdict"); \
+	echo "u_tile$*: $$verdict, $$(( $$(date +%s) - start )) s"
+
+tile-ir-copies: $(IRC_RUNS)
 	@$(MAKE) --no-print-directory tile-ir-copies-table
 
 tile-ir-copies-table:
