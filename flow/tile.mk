@@ -199,7 +199,7 @@ $(TILE_ABSTRACT)/views.done: $(TILE_ABSTRACT)/abstract.stamp
 	$(call TILE_RUN,7_abstract_SS,$(call TILE_ABSTRACT_RUN,SS))
 	$(call TILE_RUN,7_abstract_obs,ABSTRACT_RAW_LEF=$(TILE_ABSTRACT)/$(TILE_TOP)_pins.lef \
 	    ABSTRACT_GDS=$(TILE_DIR)/6_final.gds ABSTRACT_LEF=$(TILE_ABSTRACT)/$(TILE_TOP).lef \
-	    ABSTRACT_DETAIL=$(call TILE_SETTING,abstract_detail) \
+	    ABSTRACT_DETAIL=$(call TILE_SETTING,abstract_detail) ABSTRACT_PIN_GAP=$(call TILE_SETTING,abstract_pin_gap) \
 	    $(PYTHON_EXE) flow/tile/abstract_obs.py)
 	$(call TILE_RUN,7_abstract_TT,$(call TILE_ABSTRACT_RUN,TT))
 	$(call TILE_RUN,7_abstract_FF,$(call TILE_ABSTRACT_RUN,FF))
@@ -328,7 +328,8 @@ tile-check-band: $(TILE_DIR)/6_final.gds
 
 # $(1): abstract
 TILE_CHECK_ABSTRACT = CHECK_LEF=$(1) CHECK_GDS=$(TILE_DIR)/6_final.gds CHECK_BAND=$(call TILE_SETTING,pin_band_depth) \
-                      CHECK_DETAIL=$(call TILE_SETTING,abstract_detail) $(PYTHON_EXE) scripts/check_abstract.py
+                      CHECK_DETAIL=$(call TILE_SETTING,abstract_detail) CHECK_PIN_GAP=$(call TILE_SETTING,abstract_pin_gap) \
+                      $(PYTHON_EXE) scripts/check_abstract.py
 
 tile-check-abstract: $(TILE_ABSTRACT)/views.done
 	@$(call TILE_CHECK_ABSTRACT,$(TILE_ABSTRACT)/$(TILE_TOP).lef)

@@ -7,6 +7,7 @@
 #   CHECK_GDS     final GDS of the tile
 #   CHECK_BAND    depth of the pin-access band, um
 #   CHECK_DETAIL  depth within which the abstract holds real shapes, um
+#   CHECK_PIN_GAP gap between a pin's inner end and the obstructions, um
 
 import os
 import re
@@ -20,7 +21,7 @@ def stop(text):
     sys.exit(1)
 
 
-for variable in ("CHECK_LEF", "CHECK_GDS", "CHECK_BAND", "CHECK_DETAIL"):
+for variable in ("CHECK_LEF", "CHECK_GDS", "CHECK_BAND", "CHECK_DETAIL", "CHECK_PIN_GAP"):
     if not os.environ.get(variable):
         stop("%s is not set" % variable)
 for variable in ("CHECK_LEF", "CHECK_GDS"):
@@ -28,6 +29,7 @@ for variable in ("CHECK_LEF", "CHECK_GDS"):
         stop("%s does not name a file" % variable)
 band_depth = float(os.environ["CHECK_BAND"])
 detail_depth = float(os.environ["CHECK_DETAIL"])
+pin_gap = float(os.environ["CHECK_PIN_GAP"])
 
 # GDS layer and datatype of the kit's drawn layers
 layers = {"M1": (19, 0), "M2": (20, 0), "M3": (30, 0), "M4": (40, 0), "M5": (50, 0), "M6": (60, 0),
@@ -87,13 +89,32 @@ def frame(depth):
 band = frame(band_depth)
 ring = frame(detail_depth)
 
+# The gap beyond each pin's inner end, where the pin's own wire goes on
+gap = int(round(pin_gap / dbu))
+gaps = {}
+for name, region in pins.items():
+    for box in region.each():
+        box = box.bbox()
+        if box.bottom == die.bottom:
+            zone = db.Box(box.left, box.top, box.right, box.top + gap)
+        elif box.top == die.top:
+            zone = db.Box(box.left, box.bottom - gap, box.right, box.bottom)
+        elif box.left == die.left:
+            zone = db.Box(box.right, box.bottom, box.right + gap, box.top)
+        elif box.right == die.right:
+            zone = db.Box(box.left - gap, box.bottom, box.left, box.top)
+        else:
+            continue
+        gaps.setdefault(name, db.Region()).insert(zone)
+
 # ----------------------------------------------------------------------------
 # Layers
 # ----------------------------------------------------------------------------
 
-# Every shape of the layout is covered, the abstract draws no metal within
-# the detail depth that the layout lacks, M6 is real over the whole tile,
-# and no pin overlaps an obstruction
+# Every shape of the layout is covered but the pins' own wires in their
+# gaps, the abstract draws no metal within the detail depth that the layout
+# lacks, M6 is real over the whole tile, and no obstruction touches a pin or
+# reaches into a gap
 failures = []
 for name, (layer_number, datatype) in layers.items():
     index = layout.find_layer(layer_number, datatype)
@@ -102,19 +123,23 @@ for name, (layer_number, datatype) in layers.items():
     obstruction = obstructions.get(name, db.Region()).merged()
     stated = (pin + obstruction).merged()
 
-    uncovered = drawn - stated
+    gap_zone = gaps.get(name, db.Region()).merged()
+    uncovered = drawn - stated - gap_zone
+    in_gaps = (drawn & gap_zone) - stated
     where = db.Region(die) if name == "M6" else ring
     invented = (stated & where) - drawn
     in_band = (obstruction & band)
-    overlap = pin & obstruction
-    for label, region in (("not covered", uncovered), ("not in the layout", invented), ("pin under obstruction", overlap)):
+    touching = obstruction & (pin.sized(1) + gap_zone)
+    for label, region in (("not covered", uncovered), ("not in the layout", invented),
+                          ("of obstruction touching a pin or in its gap", touching)):
         if not region.is_empty():
             box = region.bbox()
             failures.append("%s: %.6f um2 %s, within (%.3f %.3f) (%.3f %.3f)" % (
                 name, region.area() * dbu * dbu, label, box.left * dbu, box.bottom * dbu, box.right * dbu, box.top * dbu))
-    print("check_abstract: %-3s %7d layout shapes, %6d pin and %6d obstruction rectangles, %6d in the band"
+    print("check_abstract: %-3s %7d layout shapes, %6d pin and %6d obstruction rectangles, %6d in the band, "
+          "%.4f um2 of pin wire in the gaps"
           % (name, drawn.count(), pins.get(name, db.Region()).count(), obstructions.get(name, db.Region()).count(),
-             in_band.count()))
+             in_band.count(), in_gaps.area() * dbu * dbu))
 
 for failure in failures:
     print("  " + failure)

@@ -12,6 +12,7 @@ raw_lef = os.environ["ABSTRACT_RAW_LEF"]
 gds_file = os.environ["ABSTRACT_GDS"]
 out_lef = os.environ["ABSTRACT_LEF"]
 detail_depth = float(os.environ["ABSTRACT_DETAIL"])
+pin_gap = float(os.environ["ABSTRACT_PIN_GAP"])
 
 # GDS layer and datatype of the kit's drawn layers
 metals = {"M1": (19, 0), "M2": (20, 0), "M3": (30, 0), "M4": (40, 0), "M5": (50, 0), "M6": (60, 0)}
@@ -131,15 +132,29 @@ def rect_line(box):
 
 
 # ----------------------------------------------------------------------------
-# Pins
+# Pins and their gaps
 # ----------------------------------------------------------------------------
 
-# The stubs that reach the pins through the band stay obstructions: written
-# as part of a pin, they move its centre into the tile and the top's global
-# route then takes it from a gcell that the top's keep-out leaves no room
+# The wire that reaches a pin from inside continues the pin on its track. An
+# obstruction that touches the pin would meet the end of every wire of the
+# top that joins the pin, so the obstruction starts a gap beyond the pin's
+# inner end. The gap is too short for any shape of another net, and the
+# metal in it is the pin's own.
+gap = to_dbu(pin_gap)
 pin_regions = {}
 for number, name, pin_layer, values in pins:
-    pin_regions.setdefault(pin_layer, db.Region()).insert(box_of(values))
+    box = box_of(values)
+    if box.bottom == die.bottom:
+        box = db.Box(box.left, box.bottom, box.right, box.top + gap)
+    elif box.top == die.top:
+        box = db.Box(box.left, box.bottom - gap, box.right, box.top)
+    elif box.left == die.left:
+        box = db.Box(box.left, box.bottom, box.right + gap, box.top)
+    elif box.right == die.right:
+        box = db.Box(box.left - gap, box.bottom, box.right, box.top)
+    else:
+        fail("pin %s does not touch the tile edge" % name)
+    pin_regions.setdefault(pin_layer, db.Region()).insert(box)
 
 # ----------------------------------------------------------------------------
 # Obstructions

@@ -108,3 +108,7 @@ set tile_rc_rules    rcx_patterns.rules
 # Below M6 the abstract gives the real shapes within the core margin, where
 # only wires stand, and covers the rest of each layer
 set tile_abstract_detail 1.08
+
+# Obstructions start this far beyond a pin's inner end, past the end-of-line
+# keep-out (0.048 um) and short of a via pad with its spacing (0.094 um)
+set tile_abstract_pin_gap 0.072
