@@ -136,8 +136,9 @@ set fabric_cap_margin_pct  30
 set fabric_route_gate_share 0.08
 
 # The repair on the routed database aims past zero by the difference seen
-# between the flow's extraction and sign-off's on the tile
-set fabric_eco_setup_margin_ps 10.0
+# between the flow's extraction and sign-off's. At 10 ps the flow read
+# +8.7 ps and sign-off -7.2 ps at local 3's input registers (fabric run 12).
+set fabric_eco_setup_margin_ps 30.0
 
 # ----------------------------------------------------------------------------
 # Final
