@@ -56,7 +56,9 @@ model runs by model and run name, and layout runs by their run record.
        dx = 2 split between X+ and X- by node_x (specification, section 3.2).
      - Router bench ``peak`` measures 864.0 Gb/s against the goal of at least
        855. Router bench ``directed`` checks the tie rules and passes. Fabric
-       bench ``workload`` accepts 0.58 to 0.60 flit per cycle at every port.
+       bench ``workload`` accepts 0.593 to 0.631 flit per cycle at every port
+       (bench run 01), bounded by the routing rules (specification,
+       section 4.4).
    * - R4
      - ``rst_n`` alone clears the fabric's credits toward clusters that send no
        new ones, so ejection stops. A cluster reset mid-packet leaves a VC held
@@ -113,13 +115,12 @@ model runs by model and run name, and layout runs by their run record.
      - The router bench's workload replays the virus as one tile sees it, and
        the tile's IR analysis is fed only where the top's M7 straps cross its
        M6 pins (specification, section 10).
-     - Tile run 07 takes 25.2 mW from router bench ``workload`` and gives a
-       worst drop of 0.682% (limit 0.7%) fed at the 133 VDD and 144 VSS
-       crossings. Under the fabric virus every copy stays within 0.552% on
-       VDD and 0.644% on VSS (fabric run 08, per-copy script). The top's own
-       drop is 6.29% on VDD and 6.12% on VSS against 1.7% (fabric run 08),
-       the first "before" figures; no hot-spot fix has run yet, so this item
-       stays open.
+     - Tile run 10 takes 25.1 mW from router bench ``workload`` and gives a
+       worst drop of 0.483% (limit 0.7%) fed at the 133 VDD and 160 VSS
+       crossings. Each copy's own replay of the fabric virus gives 0.366 to
+       0.425% on VDD and 0.334 to 0.343% on VSS (tile run 10). The top drops
+       1.79% on VDD and 1.99% on VSS against 1.7% (fabric run 12, was 6.29%
+       and 6.12% in fabric run 08), so this item stays open for the top.
    * - R9
      - A 12-input round-robin VC arbiter, the credit check and both switch
        arbiter stages in series are about 17 levels, 650 ps in SLVT, more than

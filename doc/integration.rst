@@ -163,12 +163,12 @@ pitch over the whole outline, each bump landing on the fabric's M9 mesh. The
 notch has no bumps of the fabric. M8 and M9 carry power only, signals use M1
 to M7, and the tiles use M1 to M6. The static drop budget is 1.7% of the
 supply in the top and 0.7% in each tile at virus power, which the
-Chartreuse-NOC specification, section 10.2, derives from the limit of 3% at
+Chartreuse-NOC specification, section 10.3, derives from the limit of 3% at
 1.25 times virus power. The budget holds only with every bump of the
-pattern connected. The tile's worst drop is 0.682% when it is fed only where
-the top's M7 straps cross its M6 pins (tile run 07), and every copy stays
-within 0.644% under the fabric virus (fabric run 08). The top's own drop is
-6.29% on VDD and 6.12% on VSS (fabric run 08), which misses the budget and
+pattern connected. The tile's worst drop is 0.483% when it is fed only where
+the top's M7 straps cross its M6 pins (tile run 10), and every copy stays
+within 0.425% under its own share of the fabric virus. The top's drop is
+1.79% on VDD and 1.99% on VSS (fabric run 12), which misses the budget and
 is open.
 
 9. Hand-off views

@@ -883,35 +883,90 @@ V1 to V5   real cuts within 1.08 um of the edge, one rectangle over the
 =========  ===============================================================
 
 The wire that reaches a pin through the band is given as an obstruction on
-the pin's track, abutting the pin. Given as part of the pin, it moved the
-pin's centre 0.13 um into the tile, and the top's global route then took
-the pin from a gcell that the keep-out leaves without tracks.
+the pin's track that starts 0.072 um beyond the pin's inner end. That gap
+clears the end-of-line keep-out of 0.048 um and is too short for a via pad of
+another net with its spacing (0.094 um), and the metal in it is the pin's own.
+An obstruction that touched the pin met the end of every top wire that joins
+it (22,960 end-of-line faults at sign-off, fabric run 10), and the wire given
+as part of the pin moved the pin's centre 0.13 um into the tile, where the
+top's global route took it from a gcell without tracks. With the band and
+this abstract the top's routing check and DRC are clean (fabric run 12),
+against 622 rule faults and 10 V4 markers before (fabric run 08). Without
+the band, 2,114 tile shapes lie within the band depth of a pin edge (tile
+run 09).
 
 10. Power
 =========
 
-10.1 Grids
-----------
+10.1 Tile grid
+--------------
 
 The tile grid has M1 and M2 rails under every row and M5 and M6 straps at a
 5.4 um pitch. The tile's supply pins are its M6 straps. VDD straps are centred
 on the tile's centre lines and VSS straps lie half a pitch between them, so a
-mirrored copy keeps the same strap positions. The top adds M1 and M2 rails in
-its own rows, M7 straps, and M8 and M9 meshes aligned to the bumps. The M7
-straps repeat nine times per tile pitch, every 12.720 um with the 102.6 um
-tile, with a VDD strap on each tile column's centre line and VSS half a pitch
-away. They therefore cross the M6 pins of every copy at the same points
-whatever its mirroring, 133 for VDD and 144 for VSS per tile. M8 and M9 carry
-power only.
+mirrored copy keeps the same strap positions. The M5 straps are 0.216 um wide
+and the M6 straps 0.288 um. One more VSS strap stands 0.27 um inside the core
+along each edge, on M6 along the horizontal edges and on M5 along the
+vertical ones, because the first regular VSS strap lies 4.3 um in from the
+core edge while the first VDD strap lies 1.6 um in.
+
+The hot spots of the tile lie at its edges, not over the crossbar. The port
+registers and port buffers along the edges toggle with every flit of the
+virus, and at the earlier M5 width of 0.12 um one M5 to M6 crossing beside
+the local port carried 0.24 mA (tile run 07). The wider M5 straps double the
+cuts of every crossing and take about 4% more of the M5 tracks. No strap was
+added over the crossbar and FIFOs, so their M5 and M6 tracks are unchanged.
+
+10.2 Top grid
+-------------
+
+The top adds M1 and M2 rails in its own rows, M7 straps, and M8 and M9
+meshes aligned to the bumps. The M7 straps repeat nine times per tile pitch,
+every 12.720 um with the 102.6 um tile, with a VDD strap on each tile
+column's centre line and VSS half a pitch away. They therefore cross the M6
+pins of every copy at the same points whatever its mirroring, 133 for VDD and
+160 for VSS per tile. M8 and M9 carry power only, in straps of 2.0 um (the
+layers' widest) at a 6.25 um pitch for the pair, eight pairs per bump pitch.
+
+The top's own cells take 45.9 mW under the virus, 65.6 mA per rail, in the
+margins, channels and strip. Of the 11.9 mV that the top may drop, about
+5 mV is spent between the bumps and M7, which leaves about 7 mV between M7
+and a cell. The M1 and M2 rails are 0.018 um wide, 27.9 ohm per um together,
+and carry up to 27 uA per um where clock buffers line a row. A rail fed from
+both ends over a length L drops j r L^2 / 8, which stays below 1.7 mV for L up
+to 4.3 um. The grid of the top's cell regions is listed in the following
+table.
+
+=======================================  =====  ======  =========  ==========================================
+Region                                   Layer  Width   Pitch      Purpose
+=======================================  =====  ======  =========  ==========================================
+Every cell region of the top             M3     0.090   4.24 um    ties the rails together; a third of the
+                                                                   M7 pitch, a quarter pitch off each M7 strap
+West and east margins, strip's           M6     0.288   5.4 um     joins the M3 straps to M7 where the
+vertical leg                                                       nearest M7 strap can be 11 um away
+Each channel between columns, side       M7     0.544   column     a VDD stack on every rail of the channel
+margins                                                 pitch
+=======================================  =====  ======  =========  ==========================================
+
+M6 stays out of the channels, the north and south margins and the strip's
+horizontal leg and corner, because the links, the local routes and the clock
+trunk use their horizontal tracks. The M3 straps take 6.8% of the M3 tracks
+and the M6 straps 14% of the M6 tracks where they stand. A crossing of M3 and
+M6 takes the current of 4.24 x 5.4 um2 of cells through 11.7 ohm of vias,
+2.7 mV at 10 uA per um2, and M6 drops 1.8 mV over a 6.4 um span fed from both
+ends.
 
 Supply bumps are VDD and VSS alternating at a 50 um pitch over the whole
 outline, 45 bumps (23 VDD and 22 VSS) on the outline of section 9.2 less
-the notch. Each
-bump is a feed point on its M9 footprint. The tile's own IR analysis is fed
-only where the top's M7 straps cross its M6 pins, so the drop along M6
-between those points is counted in the tile.
+the notch. Each bump is a feed point on its M9 footprint, along every M9
+strap of its net under the 16 um pad. The tile's own IR analysis is fed only
+where the top's M7 straps cross its M6 pins, so the drop along M6 between
+those points is counted in the tile. The top's analysis carries each tile's
+current at its M6 pins: in the current file of fabric run 08, 1,064 M6 to M7
+vias at the tile pins carry 0.289 A of VDD current (8 x 25.2 mW at 0.7 V)
+and 1,152 carry 0.291 A of VSS current.
 
-10.2 IR budget
+10.3 IR budget
 --------------
 
 Static drop is linear in current, so the limit of 3% (21 mV) per rail at
@@ -929,32 +984,32 @@ At 1.25 x virus      3.0        21.0
 ===================  =========  =========
 
 The tile's power comes from the router bench's workload run, which replays
-the fabric virus as one tile sees it, and a project script gives each tile
-copy's drop from its own activity in the fabric virus run. The measured
-drops are listed in the following table.
+the fabric virus as the busiest tile sees it. Each copy's drop comes from a
+tile run of the power and ir checks on the router bench's replay of that
+copy's pins in the fabric virus run, cycle for cycle. The measured drops
+before and after the hot-spot fixes are listed in the following table.
 
 ==================================================  ============  ============  ==============
 Analysis                                            VDD (%)       VSS (%)       Limit (%)
 ==================================================  ============  ============  ==============
-Tile fed along its whole M6 pins (tile run 06)      0.49          0.56          0.7
-Tile fed at the M7 crossings only (tile run 07)     0.584         0.682         0.7
-Tile copies under the fabric virus (fabric run 08)  0.500-0.552   0.583-0.644   0.7
-Top under the fabric virus (fabric run 08)          6.29          6.12          1.7
+Tile, router workload, before (tile run 07)         0.584         0.682         0.7
+Tile, router workload, after (tile run 10)          0.483         0.413         0.7
+Copies, own virus activity, before (tile run 07)    0.521-0.610   0.509-0.632   0.7
+Copies, own virus activity, after (tile run 10)     0.366-0.425   0.334-0.343   0.7
+Top under the fabric virus, before (fabric run 08)  6.29          6.12          1.7
+Top under the fabric virus, after (fabric run 12)   1.79          1.99          1.7
 ==================================================  ============  ============  ==============
 
-Only the analyses fed at the crossings follow the rule of section 10.1, and
-the tile is within its 0.7% by 0.018 points. Its worst points lie outside the
-last M6 strap, where current runs along the M1 and M2 rails (tile run 06).
-A copy's drop is the tile's own drop scaled by the ratio of the copy's power
-to the tile's own, each found from activity on the tile's input ports alone,
-so it keeps the tile's own current map. The top misses its budget at the
-dense local-port fences and port buffers in the margins, where the top's
-cells reach the M7 straps through the M1 and M2 rails alone (fabric run 08).
-Whether straps on lower layers or wider fences cure those spots has not been
-analysed yet. Straps added over
-the crossbar and FIFOs compete for the M5 and M6 tracks the crossbar needs,
-so hot-spot fixes are judged against routing congestion and clock-buffer
-clustering.
+The tile and every copy are within their share after the fixes. The top
+misses its share by 0.6 mV on VDD, in the south margin under local 0 about
+40 um from the nearest VDD bump, and by 2.0 mV on VSS at the tiles' supply
+pins, while the top's own cells stay within 11.4 mV. That part of the drop
+lies in the M7, M8 and M9 mesh under the tiles' current. The M8 and M9
+straps are already the widest that the kit allows, so closing it needs more
+bumps of each net over the tiles or a change of the share between the
+levels, and it is open. Fed at the tiles' M6 pins with the top's drop added,
+the worst tile cell sees about 1.99 + 0.43 = 2.42% at virus power, against
+the 2.4% of the whole budget.
 
 11. Timing budgets
 ==================
@@ -1032,13 +1087,21 @@ Tile skew                                      13.6 ps           tile run 06
 Tile skew at port registers (limit 30 ps)      6.7 ps            tile run 06
 Tile clock-pin slew at TT                      30.9 ps           tile run 06
 Tile clock-pin insertion in the views, SS      174 to 258 ps     fabric run 05
-Top clock pins over the tree's 60 ps slew      3,093             fabric run 05
+Tile worst slew at a tree pin, SS               45.8 ps           tile run 07 layout
+Top worst slew at a tree pin, SS                72.1 ps           fabric run 08 layout
 =============================================  ================  ===============================
 
 The constraints set no clock-path transition limit, so the 60 ps is a target
-of the tree builder and not a limit that sign-off checks. The pins of the top
-that exceed it are nearly all flit counter registers behind their clock
-gates, and they are an open item of the top's tree.
+of the tree builder that sign-off's clock check does not read at every pin.
+The project's own check (``make tile-clock-slew fabric-clock-slew``) reads the
+slew at every pin of each tree, buffers, gates and register clock pins, at SS
+and FF in both modes on the final layout, and fails above 60 ps. The tile
+passes. The top fails at three trunk buffer inputs at the end of long trunk
+wires, 72.1 ps at ``clkbuf_8_6_0_clk/A`` 101 um from its driver. A tree built
+with a bound on the distance between buffers went from 15 to 24 levels and
+asked for 2,000 more hold buffers, and buffering the long clock wires after
+the tree cost 646 setup endpoints, so neither was kept and the miss is
+listed as open.
 11.4 Crossings and exceptions
 -----------------------------
 

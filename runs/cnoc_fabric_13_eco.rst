@@ -1,0 +1,35 @@
+Fabric run 13: ECO on the routed database of the release run
+============================================================
+
+Fabric run 12 missed setup at sign-off by 7.2 ps at 12 of local 3's input
+registers, where the flow had read +8.7 ps. The ECO stage (``eco.tcl``) runs
+on the routed database: it reads the routed parasitics, repairs setup by
+sizing alone to a margin, adds hold buffers in front of registers fed from
+input ports, and routes the changed nets again. Its margin was 10 ps. The
+stage was run again on the routed database of run 12 with a margin of 30 ps,
+followed by the final stage.
+
+The repair resized 23 cells, and detailed routing of the changed nets left
+no violation. The results are listed in the following table.
+
+================================  ===============  ===============
+Figure                            Fabric run 12    Fabric run 13
+================================  ===============  ===============
+Sign-off setup, func SS (ps)      -7.2             +0.5
+Sign-off hold, FF (ps)            +4.4             +4.4
+Flat setup, func SS (ps)          -9.7             -1.2 (TNS -3.7)
+Flat hold, FF (ps)                +10.1            +10.1
+Worst clock-tree pin slew (ps)    64.4             64.2
+Router violations                 0                0
+================================  ===============  ===============
+
+Flat timing, which times the tiles from their netlists and parasitics
+instead of their Liberty views, still misses by 1.2 ps at local 4's input
+registers (``loc4_in_data[44]``). Each of these paths runs from the port
+through a chain of about nine buffers that the tree stage's hold repair put
+there, because the local-port registers see the clock up to 71 ps before
+the mean arrival against which the port budgets count. Balancing that
+arrival in the tree, or a flat-timing repair in the ECO, is the next step,
+and the miss is listed in ``signoff/pending``.
+
+A whole sign-off run of this layout was started after the ECO; its verdict is given below once it ends.
