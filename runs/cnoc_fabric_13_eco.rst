@@ -32,4 +32,25 @@ the mean arrival against which the port budgets count. Balancing that
 arrival in the tree, or a flat-timing repair in the ECO, is the next step,
 and the miss is listed in ``signoff/pending``.
 
-A whole sign-off run of this layout was started after the ECO; its verdict is given below once it ends.
+``signoff run signoff/cnoc_fabric.toml -j 10`` on this layout ran every
+check in 3,620 s and gave::
+
+    PASS  slack        42 of 42 items passed, 820 s
+    PASS  lvs          7 of 7 items passed, 1105 s
+    PASS  routing      6 of 6 items passed, 2472 s
+    PASS  drc          3 of 3 items passed, 3620 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail cnoc_tile: no run of its own has judged this GDS; see 'signoff help levels'
+    FAIL  record       31 of 32 items passed, 0 s
+            fail power_mw: 46.808, recorded as 247.34 (within 4.95)
+    SIGNOFF FAIL cnoc_fabric (not signed off): 27 passed; failed: ir, levels, record
+
+The layout was built in a folder whose tile files were copied from the
+release run, while the tile's own sign-off output in that folder came from
+tile run 10. The tile's GDS is the same layout but not the same file, so the
+levels check found no tile run that had judged it, and the power check gave
+the tiles no power (46.8 mW in all against 247.3 mW). The ir check of this
+run (1.33% VDD, 1.48% VSS) therefore leaves out the tiles' current and is not
+a result, and the top's drop stands at the figures of fabric run 12. The
+checks that do not depend on the tiles' power passed, among them slack,
+routing, DRC and LVS.

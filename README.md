@@ -66,7 +66,10 @@ on the following items.
 * Setup missed by 7.2 ps at local 3's input registers, because the ECO's
   repair margin of 10 ps did not cover the difference between the flow's and
   sign-off's extraction. The ECO with a 30 ps margin on the same routed
-  database gives +0.5 ps at sign-off (fabric run 13).
+  database gives +0.5 ps at sign-off (fabric run 13), whose routing, DRC and
+  LVS also pass. Its whole run failed levels, record and ir only because its
+  folder held a copy of the tile's GDS that no tile run had judged, so the
+  tiles counted no power there (run record 13).
 * The pending rows for routing and DRC had nothing left under them, which
   sign-off counts as a failure; they were removed after the run.
 
