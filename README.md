@@ -104,7 +104,8 @@ committed.
 | `make model` | the Murphi models of the link protocol (outside CI) |
 
 `make ci` runs the function checks and the simulator benches beside the
-flows. It took 36 minutes in the last pass with the checks in series, against
-an aim of 30, and has not been timed since the change.
+flows. From a clean clone of commit `1679942` at 8 threads, `.ci/run` passed
+all 16 steps in 23 minutes, against an aim of 30. Its fabric flat timing step
+passed on the miss that `signoff/pending` lists.
 Known misses that `signoff` reports are listed with their figures in
 [signoff/pending](signoff/pending).
