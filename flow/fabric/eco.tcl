@@ -222,24 +222,33 @@ if {min([worst_slack -min -corner SS], [worst_slack -min -corner FF]) < 0} {
 # that it chooses from a slightly different set, 15.6 ps earlier at FF, and
 # read local 6's inputs 22.7 ps worse than here (-4.0 against +18.7 ps).
 # Every register fed from an input port with less than the port margin at
-# FF gets one buffer in front of it, where setup leaves room for it.
+# FF gets buffers in front of it, one a round, where setup leaves room.
 set port_hold_margin  30.0
 set port_setup_margin 40.0
+set port_hold_rounds  4
 set port_hold_buffers 0
-foreach corner {FF} {
-    foreach path [find_timing_paths -path_delay min -corner $corner -from [all_inputs] -sort_by_slack \
+set port_kept [dict create]
+for {set round 0} {$round < $port_hold_rounds} {incr round} {
+    set inserted 0
+    foreach path [find_timing_paths -path_delay min -corner FF -from [all_inputs] -sort_by_slack \
                       -group_path_count 5000 -endpoint_path_count 1 -slack_max $port_hold_margin] {
         set endpoint [get_property $path endpoint]
-        if {[get_ports -quiet [get_full_name $endpoint]] ne ""} {
+        set name [get_full_name $endpoint]
+        if {[get_ports -quiet $name] ne "" || [dict exists $port_kept $name]} {
             continue
         }
         set setup_path [lindex [find_timing_paths -path_delay max -corner SS -to $endpoint] 0]
         if {$setup_path ne "" && [get_property $setup_path slack] < $port_setup_margin} {
-            puts "eco: [get_full_name $endpoint] keeps its hold, setup [get_property $setup_path slack] ps"
+            puts "eco: $name keeps its hold, setup [get_property $setup_path slack] ps"
+            dict set port_kept $name 1
             continue
         }
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $endpoint -buffer_name eco_hold -net_name eco_hold
-        incr port_hold_buffers
+        incr inserted
+    }
+    incr port_hold_buffers $inserted
+    if {!$inserted} {
+        break
     }
 }
 puts "eco: $port_hold_buffers hold buffers in front of registers fed from input ports"

@@ -54,6 +54,17 @@ set m7_gap    [expr {$m7_pitch / 2.0 - $fabric_m7_width}]
 set gap_centre [expr {$tile0_x + $fabric_tile_width + ($column_pitch - $fabric_tile_width) / 2.0}]
 set gap_offset [strap_offset [expr {$gap_centre + $m7_pitch / 8.0}] $core_x0 $fabric_m7_width $column_pitch]
 
+# The sign-off's drop analysis puts a tile's current on each M6 pin at the
+# pin's centre, which is the tile's centre line, where the VDD strap stands.
+# VSS gets a strap on either side of that line, midway between two M3
+# straps, so that the VSS current no longer runs half an M7 pitch along the
+# pins (13.9 mV at every tile in fabric run 12).
+set pair_offsets {}
+foreach side {-1 1} {
+    lappend pair_offsets [strap_offset [expr {$centre_x + $side * $fabric_m7_centre_vss_offset}] \
+        $core_x0 $fabric_m7_width $column_pitch]
+}
+
 # M3 straps repeat three times per M7 pitch and stand a quarter of their
 # own pitch off every M7 strap, so that they keep clear of the M2 to M7
 # stacks at the rails. Under an M7 strap pdngen leaves out those stacks.
@@ -107,6 +118,10 @@ add_pdn_stripe -grid fabric_grid -layer M7 -width $fabric_m7_width -pitch $m7_pi
     -offset $m7_offset -starts_with GROUND
 add_pdn_stripe -grid fabric_grid -layer M7 -width $fabric_m7_width -pitch $column_pitch -offset $gap_offset \
     -nets VDD
+foreach pair_offset $pair_offsets {
+    add_pdn_stripe -grid fabric_grid -layer M7 -width $fabric_m7_width -pitch $column_pitch -offset $pair_offset \
+        -nets VSS
+}
 add_pdn_stripe -grid fabric_grid -layer M8 -width $fabric_mesh_width -pitch $mesh_pitch -spacing $mesh_gap \
     -offset $m8_offset -starts_with POWER
 add_pdn_stripe -grid fabric_grid -layer M9 -width $fabric_mesh_width -pitch $mesh_pitch -spacing $mesh_gap \

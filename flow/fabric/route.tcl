@@ -41,9 +41,14 @@ timing_summary 5_global_route $reports
 # it buffers every net that runs over a tile for sharper edges (15,473 nets
 # and 26,333 buffers on the first try), which no limit asks for, and the
 # incremental route then overflows.
+#
+# Hold is left to the tree stage and the repair on the routed database.
+# Global-route wires put the clock of the local-port registers up to 37 ps
+# later than extraction does, so hold repair here gave the port paths 9
+# buffers where about 4 were needed, 4,231 buffers in all, and their input
+# paths then missed setup in flat timing (fabric run 12).
 global_route -start_incremental
 repair_timing -setup -setup_margin $fabric_setup_margin_ps
-repair_timing -hold -hold_margin $fabric_hold_margin_ps
 detailed_placement
 global_route -end_incremental
 
@@ -55,14 +60,15 @@ timing_summary 5_global_route_repaired $reports
 # ----------------------------------------------------------------------------
 
 # Detailed routing starts only where setup misses by less than 8% of the
-# period at SS and hold is met at both corners. Setup repair on global
-# routes is undone at this level, because its own full timing of the long
-# links over the tiles ends worse than it began, so the routed timing is
-# the one that is judged.
+# period at SS and hold by less than the floor that the clock's global-route
+# wires explain (-18.9 ps at local 6's inputs in fabric run 12). Setup
+# repair on global routes is undone at this level, because its own full
+# timing of the long links over the tiles ends worse than it began, so the
+# routed timing is the one that is judged.
 set setup_gate [expr {-$fabric_route_gate_share * [get_property [get_clocks clk] period]}]
 set setup_ss   [worst_slack -max -corner SS]
 set hold_worst [expr {min([worst_slack -min -corner SS], [worst_slack -min -corner FF])}]
-if {$setup_ss < $setup_gate || $hold_worst < 0} {
+if {$setup_ss < $setup_gate || $hold_worst < -$fabric_route_hold_floor_ps} {
     error [format "route: global route misses timing (setup %.1f ps at SS, hold %.1f ps), detailed route not started" \
         $setup_ss $hold_worst]
 }

@@ -44,15 +44,19 @@ set fabric_local_pin_share {
 # Power grid
 # ----------------------------------------------------------------------------
 
-set fabric_rail_width        0.018
-set fabric_m7_width          0.544
-set fabric_m7_per_tile_pitch 9
-set fabric_mesh_width        2.0
-set fabric_mesh_per_bump     8
-set fabric_bump_pitch        50.0
-set fabric_bump_size         16.0
-set fabric_m6_m7_cut_pitch   {0.34 0.08}
-set fabric_m8_m9_cut_pitch   0.114
+set fabric_rail_width            0.018
+set fabric_m7_width              0.544
+set fabric_m7_per_tile_pitch     9
+set fabric_m7_centre_vss_offset  2.12
+set fabric_mesh_width            2.0
+set fabric_mesh_per_bump         8
+set fabric_bump_pitch            50.0
+set fabric_bump_size             16.0
+# A tile's M6 pin met each M7 strap through six V6 cuts at a pitch of
+# 0.34 by 0.08 um, 1.4 ohm under up to 2 mA (fabric run 12). At 78 nm both
+# ways the crossing holds 18.
+set fabric_m6_m7_cut_pitch       {0.078 0.078}
+set fabric_m8_m9_cut_pitch       0.114
 
 # Straps over the top's own cell regions
 set fabric_m3_width          0.090
@@ -126,14 +130,15 @@ set fabric_clock_slew_ps      60.0
 # Timing repair and routing
 # ----------------------------------------------------------------------------
 
-set fabric_hold_margin_ps  10.0
-set fabric_top_layer       M7
+set fabric_hold_margin_ps       10.0
+set fabric_route_hold_floor_ps  40.0
+set fabric_top_layer            M7
 
 # Electrical repair runs once, on the placement estimate after the tree,
 # with margins for the detours that global routing adds round the tiles
-set fabric_slew_margin_pct 30
-set fabric_cap_margin_pct  30
-set fabric_route_gate_share 0.08
+set fabric_slew_margin_pct      30
+set fabric_cap_margin_pct       30
+set fabric_route_gate_share     0.08
 
 # The repair on the routed database aims past zero by the difference seen
 # between the flow's extraction and sign-off's. At 10 ps the flow read

@@ -22,7 +22,7 @@ set width [expr {double([$die xMax] - [$die xMin]) / $dbu}]
 
 # The fabric centres a VDD strap on every tile's vertical centre line and
 # repeats each net a whole number of times per column pitch, with VSS half a
-# pitch from VDD. The crossings are therefore the same in every copy,
+# pitch from VDD and on either side of the centre line. The crossings are therefore the same in every copy,
 # mirrored ones included.
 if {abs($width - $fabric_tile_width) > 0.001} {
     error "power_sources: tile is $width um wide, the fabric places $fabric_tile_width um"
@@ -35,6 +35,9 @@ foreach {net shift} {VDD 0.0 VSS 0.5} {
     for {set step $first} {$centre + ($step + $shift) * $m7_pitch <= $width} {incr step} {
         lappend m7($net) [expr {$centre + ($step + $shift) * $m7_pitch}]
     }
+}
+foreach side {-1 1} {
+    lappend m7(VSS) [expr {$centre + $side * $fabric_m7_centre_vss_offset}]
 }
 
 # ----------------------------------------------------------------------------
