@@ -36,17 +36,23 @@ fabric-vt-share: build/cnoc_fabric/3_place.def
 	tclsh scripts/vt_share.tcl build/cnoc_fabric/1_synth.v 32 cnoc_tile
 	tclsh scripts/vt_share.tcl build/cnoc_fabric/3_place.def 32 cnoc_tile
 
-# Hand-off views of both levels
-HANDOFF := $(BUILD)/handoff
+# Hand-off views of both levels. The kit has one set of extraction rules,
+# so the SPEF of every corner is the same extraction under its corner's name.
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_CORNERS := SS TT FF
 
 .PHONY: handoff
 handoff: tile-final tile-abstract fabric-final
 	mkdir -p $(HANDOFF)/cnoc_tile $(HANDOFF)/cnoc_fabric
-	cp $(BUILD)/cnoc_tile/6_final.gds $(BUILD)/cnoc_tile/6_final.v $(BUILD)/cnoc_tile/6_final.spef $(HANDOFF)/cnoc_tile/
+	cp $(BUILD)/cnoc_tile/6_final.gds $(BUILD)/cnoc_tile/6_final.v $(HANDOFF)/cnoc_tile/
 	cp $(BUILD)/cnoc_tile/abstract/cnoc_tile.lef $(BUILD)/cnoc_tile/abstract/cnoc_tile_*.lib $(HANDOFF)/cnoc_tile/
 	cp constraints/cnoc_tile_*.sdc $(HANDOFF)/cnoc_tile/
-	cp $(BUILD)/cnoc_fabric/6_final.gds $(BUILD)/cnoc_fabric/6_final.v $(BUILD)/cnoc_fabric/6_final.spef $(HANDOFF)/cnoc_fabric/
+	cp $(BUILD)/cnoc_fabric/6_final.gds $(BUILD)/cnoc_fabric/6_final.v $(HANDOFF)/cnoc_fabric/
 	cp constraints/cnoc_fabric_*.sdc $(HANDOFF)/cnoc_fabric/
+	for corner in $(HANDOFF_CORNERS); do \
+	    cp $(BUILD)/cnoc_tile/6_final.spef $(HANDOFF)/cnoc_tile/cnoc_tile_$$corner.spef; \
+	    cp $(BUILD)/cnoc_fabric/6_final.spef $(HANDOFF)/cnoc_fabric/cnoc_fabric_$$corner.spef; \
+	done
 
 # Whole sign-off of every level, tile first, then the project's own checks
 .PHONY: signoff

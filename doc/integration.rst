@@ -186,13 +186,15 @@ LEF         abstract with real edge shapes         not built
 Liberty     SS, TT and FF timing views             not built
 Netlist     layout netlist with scan               layout netlist with scan, tiles as
                                                    instances
-SPEF        extracted at one RC corner             extracted at one RC corner, tiles as
-                                                   instances
+SPEF        one file per corner (SS, TT, FF)       one file per corner (SS, TT, FF), tiles
+                                                   as instances
 SDC         ``func`` and ``shift``                 ``func`` and ``shift``
 ==========  =====================================  =====================================
 
-The tile's timing views are written from the routed tile with its clock
-tree, one corner per session, from an SDC without driving cells, so that the
-clock-to-output arcs of each corner are its own. ``make handoff`` completes
+The kit carries one set of extraction rules, so the three SPEF files of a
+level hold the same extraction, as the sign-off's own parasitics of every
+corner do. The tile's timing views are written from the routed tile with its
+clock tree, one corner per session, from an SDC without driving cells, so
+that the clock-to-output arcs of each corner are its own. ``make handoff`` completes
 on both levels from a clean checkout (fabric run 08). No rule builds a LEF or
 Liberty view of the fabric, since the fabric is the top of this repository.
