@@ -59,12 +59,12 @@ timing_summary 5_global_route_repaired $reports
 # Gate before detailed route
 # ----------------------------------------------------------------------------
 
-# Detailed routing starts only where setup misses by less than 8% of the
-# period at SS and hold by less than the floor that the clock's global-route
-# wires explain (-18.9 ps at local 6's inputs in fabric run 12). Setup
-# repair on global routes is undone at this level, because its own full
-# timing of the long links over the tiles ends worse than it began, so the
-# routed timing is the one that is judged.
+# Detailed routing starts only where setup misses by less than the gate
+# share of the period at SS, and hold by less than the floor that the
+# clock's global-route wires explain (-18.9 ps at local 6's inputs in fabric
+# run 12). Setup repair on global routes is undone at this level, because
+# its own full timing of the long links over the tiles ends worse than it
+# began, so the routed timing is the one that is judged.
 set setup_gate [expr {-$fabric_route_gate_share * [get_property [get_clocks clk] period]}]
 set setup_ss   [worst_slack -max -corner SS]
 set hold_worst [expr {min([worst_slack -min -corner SS], [worst_slack -min -corner FF])}]

@@ -135,10 +135,15 @@ set fabric_route_hold_floor_ps  40.0
 set fabric_top_layer            M7
 
 # Electrical repair runs once, on the placement estimate after the tree,
-# with margins for the detours that global routing adds round the tiles
+# with margins for the detours that global routing adds round the tiles.
+# Detailed routing starts where setup misses by less than the gate share of
+# the period on global-route wires. Those wires read -83.7 ps in fabric run
+# 12, which routed to +8.7 ps, and -68.1 ps at local 6's ingress stage with
+# the grid of fabric run 14, where an INVx1 drove 13.7 fF, a miss that
+# sizing on the routed database can mend.
 set fabric_slew_margin_pct      30
 set fabric_cap_margin_pct       30
-set fabric_route_gate_share     0.08
+set fabric_route_gate_share     0.12
 
 # The repair on the routed database aims past zero by the difference seen
 # between the flow's extraction and sign-off's. At 10 ps the flow read
