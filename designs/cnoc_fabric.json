@@ -66,6 +66,7 @@
       "+test=zero_load",
       "+test=r2",
       "+test=apb",
+      "+test=meet",
       "+test=resets",
       "+test=cluster_reset",
       "+test=congestion",

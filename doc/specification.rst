@@ -445,9 +445,12 @@ Reset                          Effect
 ``presetn`` alone              The APB block is reset and answers with ``apb_pready``,
                                ``apb_pslverr`` and ``apb_prdata`` at 0. The fabric, the counters
                                and the count mode keep running. A command in progress is carried
-                               out at most once and its result is lost. An access whose setup
-                               phase falls while the block is still in reset is taken in its
-                               access phase and completes.
+                               out at most once and its result is lost, for a master that drops
+                               ``apb_psel`` while ``presetn`` is low, as APB requires. A master
+                               that holds its access through the reset has it taken again after
+                               the reset, and the command is then carried out twice. An access
+                               whose setup phase falls while the block is still in reset is
+                               taken in its access phase and completes.
 Cluster r (ready low)          Unit r closes the cluster's open packets, drops packets for the
                                cluster with their credits returned, and stops advertising credits.
                                The rest of the fabric is not disturbed.

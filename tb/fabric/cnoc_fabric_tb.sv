@@ -1895,6 +1895,8 @@ module cnoc_fabric_tb;
     check_all_counters(0, "random");
   endtask
 
+  `include "tb/fabric/cnoc_fabric_meet.svh"
+
   // ==========================================================================
   // Run selection
   // ==========================================================================
@@ -1919,6 +1921,7 @@ module cnoc_fabric_tb;
       "cluster_reset": run_cluster_reset();
       "congestion":    run_congestion();
       "random":        run_random();
+      "meet":          run_meet();
       default:         fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
