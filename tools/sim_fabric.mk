@@ -18,6 +18,7 @@ SIMF_RTL        := rtl/cnoc_pkg.sv rtl/fabric/cnoc_site_pkg.sv \
 SIMF_BENCH      := model/cnoc_ref_pkg.sv tb/fabric/cnoc_fabric_tb_pkg.sv \
                    tb/fabric/cnoc_cluster_model.sv tb/fabric/cnoc_apb_driver.sv \
                    tb/fabric/cnoc_fabric_link_monitor.sv tb/fabric/cnoc_fabric_tb.sv
+SIMF_INCLUDES   := tb/fabric/cnoc_fabric_meet.svh
 SIMF_MODELS     := tb/models/cnoc_cell_models.sv
 SIMF_SOURCES    := $(SIMF_RTL) $(SIMF_MODELS) $(SIMF_BENCH)
 
@@ -25,7 +26,7 @@ SIMF_SOURCES    := $(SIMF_RTL) $(SIMF_MODELS) $(SIMF_BENCH)
 SIMF_RESET_RUNS := test=reset_start,minimum=both test=reset_start,minimum=rst_n \
                    test=reset_start,minimum=presetn
 
-SIMF_RUNS       := test=workload test=zero_load test=r2 test=apb test=resets \
+SIMF_RUNS       := test=workload test=zero_load test=r2 test=apb test=meet test=resets \
                    test=cluster_reset test=congestion test=random,seed=1,cycles=2500 test=random,seed=2,cycles=2500 \
                    $(SIMF_RESET_RUNS)
 
@@ -42,7 +43,7 @@ SIMF_POPPY_STARTS := four-state random:7 random:11
 # follow content and not file dates.
 
 SIMF_STAMP      := $(SIMF_DIR)/sources.stamp
-SIMF_HASH       := $(shell cat $(SIMF_SOURCES) tools/sim_fabric.mk 2>/dev/null | sha256sum | cut -c1-64)
+SIMF_HASH       := $(shell cat $(SIMF_SOURCES) $(SIMF_INCLUDES) tools/sim_fabric.mk 2>/dev/null | sha256sum | cut -c1-64)
 
 $(SIMF_STAMP): FORCE_SIMF
 	@mkdir -p $(SIMF_DIR)
@@ -185,6 +186,9 @@ sim-fabric-cases:
 	$(call SIMF_CASE,cnoc_injection_vc1_kept,+test=r2,escape VC 1. expected 0)
 	$(call SIMF_CASE,cnoc_local_credit_not_swallowed,+test=cluster_reset,beyond the [0-9]+ entries the cluster advertised,--no-assert)
 	$(call SIMF_CASE_POPPY,cnoc_local_credit_no_reset,+test=reset_start +minimum=both,unknown ready. valid or credit)
+	$(call SIMF_CASE,cnoc_counter_clear_drops_count,+test=meet,snapshot and clear of counter [0-9]+ in a stream: )
+	$(call SIMF_CASE,cnoc_apb_snap_any_command,+test=meet,after an APB reset and a clear and a set mode)
+	$(call SIMF_CASE,cnoc_apb_snap_late,+test=meet,SNAP_LO right after the snapshot command)
 
 # ----------------------------------------------------------------------------
 # Pin record of every tile copy
