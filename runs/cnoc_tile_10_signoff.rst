@@ -37,11 +37,18 @@ Verdict                         PASS         PASS
 
 Mutant 94 (the route table's reset held for the Y- role register) is now
 caught by the ``directed`` run, which moves the strap pins after reset. The
-survivor is mutant 23, bit 1 of ``flags[p] & vc_select`` in the switch
-allocator's held-credit request of input port 0, stuck at 1. Input VC 0 of
-that port then requests with a credit whenever its held output VC is VC 1.
-No run fills a downstream VC 1 while that input holds it, and a stalled-sink
-test on VC 1 that would catch it has not been written.
+survivor is mutant 23, in the switch allocator's held-credit request of
+input VC 0 of ring0. Traced through the mutated netlist, it forces the
+credit term of output port 0, which is ring0 itself, so it acts only when
+that input holds an output VC of its own port. That is a U-turn, which the
+routing rules of the specification (section 3.2) never produce on a ring
+channel: an X arrival has its own port unproductive, and a Y hop is the
+last one. A probe over all 11 router runs counted no input VC holding its
+own port, and the exact mutation passes all 11, so it stays a survivor with
+this reason. A first reading of it as a held VC 1 that ignores its credit
+was wrong; that fault is caught by the ``directed`` run (the sink reports a
+flit on VC 1 without a credit), and it is kept as a bad-input case of
+``make sim-tile-cases``.
 
 Each copy's drop comes from a tile power and ir run on the router bench's
 replay of that copy's pins in the fabric virus (``make tile-ir-copies``),

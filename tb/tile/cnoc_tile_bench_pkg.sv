@@ -594,16 +594,22 @@ package cnoc_tile_bench_pkg;
       check_lone(hold_minus, DIR_XMINUS, 2, 1'b0, -1, "x_tie_escape holder");
     endtask
 
-    // Y ties alternate whichever input and VC class they come from
+    // Y ties alternate whichever input and VC class they come from. An escape
+    // head whose last X hop crossed the dateline arrives on VC 1, because no
+    // neighbour sends VC 0 there.
     task y_alternation();
       int dest;
-      dest = router_id(int'(straps.node_x), 1 - int'(straps.node_y));
+      int xminus_vc;
+      int xplus_vc;
+      dest      = router_id(int'(straps.node_x), 1 - int'(straps.node_y));
+      xminus_vc = legal_arrival(straps, port_for(DIR_XMINUS), 0, dest) ? 0 : 1;
+      xplus_vc  = legal_arrival(straps, port_for(DIR_XPLUS), 0, dest) ? 0 : 1;
       for (int index = 0; index < 8; index++) begin
         case (index % 4)
-          0: lone_case(port_for(DIR_XMINUS), 0, dest, 1, "y_alternation escape");
+          0: lone_case(port_for(DIR_XMINUS), xminus_vc, dest, 1, "y_alternation escape");
           1: lone_case(PORT_LOCAL, 1, dest, 1, "y_alternation local");
           2: lone_case(port_for(DIR_XPLUS), 2, dest, 1, "y_alternation adaptive");
-          default: lone_case(port_for(DIR_XPLUS), 0, dest, 4, "y_alternation escape x4");
+          default: lone_case(port_for(DIR_XPLUS), xplus_vc, dest, 4, "y_alternation escape x4");
         endcase
       end
     endtask
