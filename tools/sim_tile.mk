@@ -109,13 +109,14 @@ sim-tile-poppy:
 # Bench checks on their bad inputs
 # ----------------------------------------------------------------------------
 
-# Arguments: patch name in tests/cases, plusargs, text of the expected error
+# Arguments: patch name in tests/cases, plusargs, text of the expected error,
+# and any further Verilator options
 define SIMT_CASE
 	@rm -rf $(SIMT_DIR)/case_$(1) && mkdir -p $(SIMT_DIR)/case_$(1) && cp -r rtl model tb $(SIMT_DIR)/case_$(1)/
 	@patch -s -p1 -d $(SIMT_DIR)/case_$(1) < tests/cases/$(1).patch || \
 	    { echo "sim-tile-cases: FAIL: $(1).patch does not apply to the RTL"; exit 1; }
 	@cd $(SIMT_DIR)/case_$(1) && \
-	$(SIMT_VERILATOR) $(SIMT_VERILATOR_FLAGS) -Mdir obj $(SIMT_SOURCES) > build.log 2>&1 || \
+	$(SIMT_VERILATOR) $(SIMT_VERILATOR_FLAGS) $(4) -Mdir obj $(SIMT_SOURCES) > build.log 2>&1 || \
 	    { echo "sim-tile-cases: FAIL: the bench does not build with $(1).patch"; exit 1; }; \
 	timeout 120 obj/V$(SIMT_TOP) $(2) $(SIMT_PERIOD) > run.log 2>&1; \
 	if [ "$$(grep -v '^- ' run.log | tail -n 1)" = "BENCH PASS" ]; then \
@@ -125,11 +126,15 @@ define SIMT_CASE
 	echo "sim-tile-cases: PASS: $(2) rejected $(1).patch"
 endef
 
+# The held-credit case is built without the RTL's assertions. The output
+# port's credit assertion would stop the run first, and the mutant and
+# netlist runs, which have no assertions, rely on the sink model's check.
 .PHONY: sim-tile-cases
 sim-tile-cases:
 	$(call SIMT_CASE,cnoc_route_table_yminus_unheld,+test=directed,left on direction)
 	$(call SIMT_CASE,cnoc_handover_extra_bubble,+test=stream,flits per cycle. below)
 	$(call SIMT_CASE,cnoc_credit_late_use,+test=stream,flits per cycle. below)
+	$(call SIMT_CASE,cnoc_held_credit_vc1_ignored,+test=directed,flit on VC 1 in cycle [0-9]+ without a credit,--no-assert)
 
 # ----------------------------------------------------------------------------
 # Replay of each tile copy
