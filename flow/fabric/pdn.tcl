@@ -72,6 +72,17 @@ set m3_pitch  [expr {$m7_pitch / $fabric_m3_per_m7_pitch}]
 set m3_offset [strap_offset [expr {$centre_x + $m3_pitch / 4.0}] $core_x0 $fabric_m3_width $m3_pitch]
 set m3_gap    [expr {$m3_pitch / 2.0 - $fabric_m3_width}]
 
+# Cells at the outline's west edge sat up to 5.0 um from the first M7 strap
+# of VSS and 11.4 um from that of VDD, and output buffers of the ports stand
+# there. One more strap of each net stands inside each of those
+# edges, in the first gaps between M3 straps.
+set core_x1    [expr {double([$core xMax]) / $dbu}]
+set gap_step   [expr {$m3_pitch / 2.0}]
+set west_first [expr {$centre_x + $gap_step * ceil(($core_x0 + $fabric_edge_strap_clearance - $centre_x) / $gap_step)}]
+set east_last  [expr {$centre_x + $gap_step * floor(($core_x1 - $fabric_edge_strap_clearance - $centre_x) / $gap_step)}]
+set edge_straps [list VSS $west_first VDD [expr {$west_first + $gap_step}] \
+                      VSS $east_last  VDD [expr {$east_last - $gap_step}]]
+
 # M6 straps are centred on rails of their own net, VSS an odd number of
 # rows above VDD, so that no stack from a rail passes M6 on a strap of the
 # other net
@@ -122,6 +133,10 @@ foreach pair_offset $pair_offsets {
     add_pdn_stripe -grid fabric_grid -layer M7 -width $fabric_m7_width -pitch $column_pitch -offset $pair_offset \
         -nets VSS
 }
+foreach {net centre} $edge_straps {
+    add_pdn_stripe -grid fabric_grid -layer M7 -width $fabric_m7_width -pitch $fabric_edge_strap_pitch \
+        -offset [strap_offset $centre $core_x0 $fabric_m7_width $fabric_edge_strap_pitch] -nets $net
+}
 add_pdn_stripe -grid fabric_grid -layer M8 -width $fabric_mesh_width -pitch $mesh_pitch -spacing $mesh_gap \
     -offset $m8_offset -starts_with POWER
 add_pdn_stripe -grid fabric_grid -layer M9 -width $fabric_mesh_width -pitch $mesh_pitch -spacing $mesh_gap \
@@ -129,7 +144,7 @@ add_pdn_stripe -grid fabric_grid -layer M9 -width $fabric_mesh_width -pitch $mes
 add_pdn_connect -grid fabric_grid -layers {M1 M2}
 add_pdn_connect -grid fabric_grid -layers {M2 M3}
 add_pdn_connect -grid fabric_grid -layers {M3 M6}
-add_pdn_connect -grid fabric_grid -layers {M2 M7} -cut_pitch $fabric_m6_m7_cut_pitch
+add_pdn_connect -grid fabric_grid -layers {M2 M7} -cut_pitch $fabric_m2_m7_cut_pitch
 add_pdn_connect -grid fabric_grid -layers {M6 M7} -cut_pitch $fabric_m6_m7_cut_pitch
 add_pdn_connect -grid fabric_grid -layers {M7 M8} -cut_pitch 0.1
 add_pdn_connect -grid fabric_grid -layers {M8 M9} -cut_pitch $fabric_m8_m9_cut_pitch -max_rows 10 -max_columns 10
@@ -204,9 +219,12 @@ foreach guard $guards {
 # the region under M7 crossings every 12.72 um, and the links and local
 # routes need the horizontal tracks, most of all in the strip's corner,
 # where two links and the clock trunk turn. Those regions keep their M3
-# straps, which tie the rails together. The M6 straps are cut back after
-# pdngen, because an obstruction on M6 would also stop the stacks from the
-# rails to M7.
+# straps, which tie the rails together. The south margin keeps its M6
+# straps as well: its bottom rows lie 40 um from a VDD bump, and without
+# them its cells under local 0 dropped 12.5 mV (fabric run 12), while its
+# local routes leave the tiles straight down on M5. The M6 straps are cut
+# back after pdngen, because an obstruction on M6 would also stop the stacks
+# from the rails to M7.
 source flow/fabric/area_report.tcl
 foreach {router entry} $fabric_sites {
     lassign $entry - column row - x y
@@ -217,7 +235,8 @@ lassign $fabric_die die_x0 die_y0 die_x1 die_y1
 set keep_boxes [list \
     [list $die_x0 $die_y0 $column_x(0) $die_y1] \
     [list [expr {$column_x(2) + $fabric_tile_width}] $row_y(0) $die_x1 [expr {$row_y(1) + $fabric_tile_height}]] \
-    [lindex [dict get [fabric_regions] strip] 0]]
+    [lindex [dict get [fabric_regions] strip] 0] \
+    [list $die_x0 $die_y0 $die_x1 $row_y(0)]]
 set keep_boxes [lmap box $keep_boxes { lmap value $box { expr {round($value * $dbu)} } }]
 
 proc inside_any {x y boxes} {

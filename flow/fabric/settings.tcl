@@ -54,9 +54,15 @@ set fabric_bump_pitch            50.0
 set fabric_bump_size             16.0
 # A tile's M6 pin met each M7 strap through six V6 cuts at a pitch of
 # 0.34 by 0.08 um, 1.4 ohm under up to 2 mA (fabric run 12). At 78 nm both
-# ways the crossing holds 18.
+# ways the crossing holds 28. The stacks from the rails keep the coarser
+# pitch, because at 78 nm their M3 to M5 pads grew from 0.37 to 0.50 um and
+# global routing overflowed 104 edges at the channels' crossing beside
+# router 5 (fabric run 15).
 set fabric_m6_m7_cut_pitch       {0.078 0.078}
+set fabric_m2_m7_cut_pitch       {0.34 0.08}
 set fabric_m8_m9_cut_pitch       0.114
+set fabric_edge_strap_clearance  0.7
+set fabric_edge_strap_pitch      1000.0
 
 # Straps over the top's own cell regions
 set fabric_m3_width          0.090
