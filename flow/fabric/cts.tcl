@@ -68,6 +68,39 @@ estimate_parasitics -placement
 repair_design -case_ports -slew_margin $fabric_slew_margin_pct -cap_margin $fabric_cap_margin_pct
 repair_timing -setup -setup_margin $fabric_setup_margin_ps
 repair_timing -hold -hold_margin $fabric_hold_margin_ps
+
+# Registers fed from an input port get their hold buffers here, up to the
+# port margin at FF, so that they are placed and routed with the rest. Added
+# on the routed database, 504 of them crowded local 6's unit beside router
+# 6's corner, where the router then left 39 shorts (fabric run 16). Sign-off
+# chooses its reference register from a slightly different set and read
+# local 6's inputs 22.7 ps worse than the flow (fabric run 12).
+set port_hold_buffers 0
+set port_kept [dict create]
+for {set round 0} {$round < $fabric_port_hold_rounds} {incr round} {
+    set inserted 0
+    foreach path [find_timing_paths -path_delay min -corner FF -from [all_inputs] -sort_by_slack \
+                      -group_path_count 5000 -endpoint_path_count 1 -slack_max $fabric_port_hold_margin_ps] {
+        set endpoint [get_property $path endpoint]
+        set name [get_full_name $endpoint]
+        if {[get_ports -quiet $name] ne "" || [dict exists $port_kept $name]} {
+            continue
+        }
+        set setup_path [lindex [find_timing_paths -path_delay max -corner SS -to $endpoint] 0]
+        if {$setup_path ne "" && [get_property $setup_path slack] < $fabric_port_setup_guard_ps} {
+            dict set port_kept $name 1
+            continue
+        }
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $endpoint -buffer_name port_hold -net_name port_hold
+        incr inserted
+    }
+    incr port_hold_buffers $inserted
+    if {!$inserted} {
+        break
+    }
+    estimate_parasitics -placement
+}
+puts "cts: $port_hold_buffers hold buffers in front of registers fed from input ports, [dict size $port_kept] kept for setup"
 detailed_placement
 check_placement -verbose
 

@@ -138,6 +138,9 @@ set fabric_clock_slew_ps      60.0
 
 set fabric_hold_margin_ps       10.0
 set fabric_route_hold_floor_ps  40.0
+set fabric_port_hold_margin_ps  30.0
+set fabric_port_setup_guard_ps  40.0
+set fabric_port_hold_rounds     4
 set fabric_top_layer            M7
 
 # Electrical repair runs once, on the placement estimate after the tree,
