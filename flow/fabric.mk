@@ -179,9 +179,14 @@ FABRIC_ECO_INPUTS := $(FABRIC_DIR)/5_route.def $(FABRIC_SDC) $(FABRIC_VIEWS) $(F
 $(FABRIC_DIR)/5_eco.stamp: $(FABRIC_DIR)/5_route.odb fabric-stamp-check
 	$(call FABRIC_STAMP,$@,$(FABRIC_ECO_INPUTS),)
 
+# Two passes: wires that the first pass lays again round its new cells can
+# come out longer and leave a driver too weak (a BUFx2 on 46 fF, -49.0 ps
+# after one pass in fabric run 17's trial), and the second pass mends them
 $(FABRIC_DIR)/5_eco.odb: $(FABRIC_DIR)/5_eco.stamp
-	@rm -f $@ $(FABRIC_DIR)/5_eco.def
-	$(call FABRIC_RUN,5_eco,$(FABRIC_ENV) $(TOOLS_PNR_RUN) flow/fabric/eco.tcl)
+	@rm -f $@ $(FABRIC_DIR)/5_eco.def $(FABRIC_DIR)/5_eco_1.odb
+	$(call FABRIC_RUN,5_eco_1,$(FABRIC_ENV) ECO_FROM=5_route ECO_TO=5_eco_1 $(TOOLS_PNR_RUN) flow/fabric/eco.tcl)
+	@cat $(FABRIC_REPORTS)/5_eco_1_summary.rpt
+	$(call FABRIC_RUN,5_eco,$(FABRIC_ENV) ECO_FROM=5_eco_1 ECO_TO=5_eco $(TOOLS_PNR_RUN) flow/fabric/eco.tcl)
 	@cat $(FABRIC_REPORTS)/5_eco_summary.rpt
 
 fabric-eco: $(FABRIC_DIR)/5_eco.odb

@@ -9,8 +9,10 @@ source flow/fabric/detailed_route.tcl
 
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
+set from    $::env(ECO_FROM)
+set to      $::env(ECO_TO)
 
-read_db $results/5_route.odb
+read_db $results/$from.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -20,9 +22,9 @@ set_routing_layers -signal $fabric_signal_layers -clock $fabric_clock_layers
 set_thread_count $::env(NUM_CORES)
 
 foreach corner {SS FF} {
-    read_spef -corner $corner $results/5_route.spef
+    read_spef -corner $corner $results/$from.spef
 }
-timing_summary 5_eco_before $reports
+timing_summary ${to}_before $reports
 
 set block [ord::get_db_block]
 global_route -start_incremental
@@ -140,7 +142,7 @@ proc load_count {net_name} {
 set split_buffers 0
 set drivers [dict create]
 set port_nets [dict create]
-foreach net_name [missed_nets $reports/5_eco_electrical_before.rpt] {
+foreach net_name [missed_nets $reports/${to}_electrical_before.rpt] {
     set net [get_nets $net_name]
     set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
     if {[load_count $net_name] > $group_size && $driver ne ""} {
@@ -176,7 +178,7 @@ foreach name [dict keys $drivers] {
 puts "eco: [dict size $drivers] drivers of electrical misses, $resized given a stronger cell"
 
 # A net that still misses after that is split as well
-foreach net_name [missed_nets $reports/5_eco_electrical_resized.rpt] {
+foreach net_name [missed_nets $reports/${to}_electrical_resized.rpt] {
     if {[load_count $net_name] <= $group_size} {
         puts "eco: $net_name misses with [load_count $net_name] loads and is left"
         continue
@@ -306,18 +308,18 @@ global_route -end_incremental
 # Detailed route of the touched nets
 # ----------------------------------------------------------------------------
 
-route_fabric $reports/5_eco_drc.rpt eco
+route_fabric $reports/${to}_drc.rpt eco
 
-write_db  $results/5_eco.odb
-write_def $results/5_eco.def
+write_db  $results/$to.odb
+write_def $results/$to.def
 
 # ----------------------------------------------------------------------------
 # Repaired timing
 # ----------------------------------------------------------------------------
 
 extract_parasitics -ext_model_file $kit_dir/$fabric_rc_rules
-write_spef $results/5_eco.spef
+write_spef $results/$to.spef
 foreach corner {SS FF} {
-    read_spef -corner $corner $results/5_eco.spef
+    read_spef -corner $corner $results/$to.spef
 }
-timing_summary 5_eco $reports
+timing_summary $to $reports
