@@ -926,9 +926,18 @@ added over the crossbar and FIFOs, so their M5 and M6 tracks are unchanged.
 The top adds M1 and M2 rails in its own rows, M7 straps, and M8 and M9
 meshes aligned to the bumps. The M7 straps repeat nine times per tile pitch,
 every 12.720 um with the 102.6 um tile, with a VDD strap on each tile
-column's centre line and VSS half a pitch away. They therefore cross the M6
-pins of every copy at the same points whatever its mirroring, 133 for VDD and
-160 for VSS per tile. M8 and M9 carry power only, in straps of 2.0 um (the
+column's centre line and VSS half a pitch away. Two more VSS straps stand
+2.12 um either side of each centre line, midway between M3 straps. The
+sign-off's drop analysis puts a tile's current on each M6 pin at the pin's
+centre, which is the tile's centre line, so without them the VSS current ran
+6.36 um along every pin to the nearest VSS strap, and every tile read
+13.9 mV (fabric run 12). The straps cross the M6 pins of every copy at the
+same points whatever its mirroring, 133 for VDD and 200 for VSS per tile.
+Each crossing of a tile pin or an M6 strap with M7 holds 28 V6 cuts at a
+78 nm pitch, where the 0.34 by 0.08 um pitch gave six, 1.4 ohm under up to
+2 mA. The stacks from the rails to M7 keep the coarse pitch, because at
+78 nm their M3 to M5 pads grow from 0.37 to 0.50 um, and global routing
+then overflowed at the channels' crossing beside router 5 (fabric run 15). M8 and M9 carry power only, in straps of 2.0 um (the
 layers' widest) at a 6.25 um pitch for the pair, eight pairs per bump pitch.
 
 The top's own cells take 45.9 mW under the virus, 65.6 mA per rail, in the
@@ -946,14 +955,18 @@ Region                                   Layer  Width   Pitch      Purpose
 Every cell region of the top             M3     0.090   4.24 um    ties the rails together; a third of the
                                                                    M7 pitch, a quarter pitch off each M7 strap
 West and east margins, strip's           M6     0.288   5.4 um     joins the M3 straps to M7 where the
-vertical leg                                                       nearest M7 strap can be 11 um away
+vertical leg, south margin                                         nearest M7 strap can be 11 um away
 Each channel between columns, side       M7     0.544   column     a VDD stack on every rail of the channel
 margins                                                 pitch
+West and east edges, one pair each       M7     0.544   single     a stack of each net within 3 um of the
+                                                                   edge's port buffers
 =======================================  =====  ======  =========  ==========================================
 
-M6 stays out of the channels, the north and south margins and the strip's
-horizontal leg and corner, because the links, the local routes and the clock
-trunk use their horizontal tracks. The M3 straps take 6.8% of the M3 tracks
+M6 stays out of the channels, the north margin and the strip's horizontal
+leg and corner, because the links, the local routes and the clock trunk use
+their horizontal tracks. The south margin keeps it, because its bottom rows
+lie 40 um from a VDD bump and its local routes leave the tiles straight down
+on M5. The M3 straps take 6.8% of the M3 tracks
 and the M6 straps 14% of the M6 tracks where they stand. A crossing of M3 and
 M6 takes the current of 4.24 x 5.4 um2 of cells through 11.7 ohm of vias,
 2.7 mV at 10 uA per um2, and M6 drops 1.8 mV over a 6.4 um span fed from both

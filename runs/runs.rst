@@ -25,6 +25,7 @@ cnoc_fabric_10_band                final                  -8.2      -8.2       +
 cnoc_fabric_11_grid                final (trial)          +10.6     0.0        +9.1       0         0      n/a
 cnoc_fabric_12_release            sign-off (fail)        -7.2      -27.7      +4.4       9         0      6,764
 cnoc_fabric_13_eco                 sign-off               +0.5      0.0        +4.4       9         0      6,764
+cnoc_fabric_14_grid                ECO (runs 14 to 16)    -29.0     -94.2      -2.0       0         23     n/a
 cnoc_tile_02_synthesis             synthesis              n/a       n/a        n/a        n/a       n/a    5,311
 cnoc_tile_03_place                 placement              +12.9     0.0        +4.4       0         n/a    6,516
 cnoc_tile_04_cts                   clock tree             +25.1     0.0        +12.1      n/a       n/a    7,223
