@@ -1013,19 +1013,23 @@ Tile, router workload, after (tile run 10)          0.483         0.413         
 Copies, own virus activity, before (tile run 07)    0.521-0.610   0.509-0.632   0.7
 Copies, own virus activity, after (tile run 10)     0.366-0.425   0.334-0.343   0.7
 Top under the fabric virus, before (fabric run 08)  6.29          6.12          1.7
-Top under the fabric virus, after (fabric run 12)   1.79          1.99          1.7
+Top under the fabric virus, first grid (run 12)     1.79          1.99          1.7
+Tile, router workload, VSS pair (tile run 12)       0.483         0.411         0.7
+Top under the fabric virus, after (fabric run 17)   1.60          1.47          1.7
 ==================================================  ============  ============  ==============
 
-The tile and every copy are within their share after the fixes. The top
-misses its share by 0.6 mV on VDD, in the south margin under local 0 about
-40 um from the nearest VDD bump, and by 2.0 mV on VSS at the tiles' supply
-pins, while the top's own cells stay within 11.4 mV. That part of the drop
-lies in the M7, M8 and M9 mesh under the tiles' current. The M8 and M9
-straps are already the widest that the kit allows, so closing it needs more
-bumps of each net over the tiles or a change of the share between the
-levels, and it is open. Fed at the tiles' M6 pins with the top's drop added,
-the worst tile cell sees about 1.99 + 0.43 = 2.42% at virus power, against
-the 2.4% of the whole budget.
+The tile, every copy and the top are within their shares after the fixes.
+In fabric run 12 the top missed its share by 0.6 mV on VDD, in the south
+margin under local 0 about 40 um from the nearest VDD bump, and by 2.0 mV on
+VSS at the tiles' supply pins. The VSS straps beside each tile's centre
+line, 28 V6 cuts at each crossing of an M6 pin or strap with M7, M6 straps
+in the south margin and an M7 strap of each net inside the west and east
+edges (section 10.2) bring the top to 11.2 mV on VDD, at a cell of local 5's
+unit in the north margin, and 10.3 mV on VSS (fabric run 17). The copies'
+figures come from tile run 10, whose feed points lack the two VSS straps
+beside the centre line, so they overstate the VSS drop. Fed at the tiles'
+M6 pins with the top's drop added, the worst tile cell sees about
+1.60 + 0.43 = 2.03% at virus power, within the 2.4% of the whole budget.
 
 11. Timing budgets
 ==================

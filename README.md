@@ -19,25 +19,27 @@ chip integration is covered in [doc/integration.rst](doc/integration.rst).
 ## Targets and results
 
 The following table gives each target of the specification with the measured
-figure and the run that produced it. Release 1.0 is the design of commit `caf3f1e`; later commits change only records and documents.
+figure and the run that produced it. Release 1.0 is the design of commit `caf3f1e`.
 Its `make signoff` from a clean checkout at commit `887d6f4` gave tile run 11
 and fabric run 12; fabric run 13 is the ECO on that routed database with the
-repair margin of release 1.0. Run records are in [runs/](runs/runs.rst), and
+repair margin of release 1.0. Figures that name tile run 12 or fabric run
+17 come from the later design of commit `f35472e`, whose top has a new grid
+and hold plan. Run records are in [runs/](runs/runs.rst), and
 excerpts of the timing reports in [runs/timing/](runs/timing/).
 
 | Target | Limit | Router tile | Fabric top |
 |---|---|---|---|
-| Fabric clock at SS, 0.63 V, 100 C, 5% OCV | 740.7 ps, setup slack >= 0 | +32.0 ps (tile run 11, sign-off) | +0.5 ps (fabric run 13, sign-off); -7.2 ps in fabric run 12 |
-| Hold at SS and FF | >= 0 | +7.1 ps at FF (tile run 11, sign-off) | +4.4 ps at FF (fabric run 13, sign-off) |
+| Fabric clock at SS, 0.63 V, 100 C, 5% OCV | 740.7 ps, setup slack >= 0 | +32.0 ps (tile run 11, sign-off) | -21.9 ps at 1 of 22,123 endpoints (fabric run 17, sign-off), not met; +0.5 ps in fabric run 13 |
+| Hold at SS and FF | >= 0 | +7.1 ps at FF (tile run 11, sign-off) | +2.2 ps at FF (fabric run 17, sign-off) |
 | Flat timing across both levels, SS and FF, both modes | setup and hold >= 0 | | -1.2 ps setup at func SS, not met; hold +10.1 ps (fabric run 13, own check) |
-| Placed instances | about 345,000 in all | 41,149 per copy (tile run 11) | 47,289 of the top; 376,481 with the eight copies (fabric run 12) |
+| Placed instances | about 345,000 in all | 41,149 per copy (tile run 11) | 46,116 of the top; 375,308 with the eight copies (fabric run 17) |
 | SLVT share of instances | <= 32% | 8.1% on the final layout (tile run 11) | 4.5% on the final layout (fabric run 12) |
-| Static IR drop per rail at virus power | tile 0.7%, top 1.7% | 0.483% VDD, 0.413% VSS (tile run 11); each copy on its own virus replay 0.366 to 0.425% VDD, 0.334 to 0.343% VSS | 1.79% VDD, 1.99% VSS (fabric run 12), not met; was 6.29% and 6.12% (fabric run 08) |
+| Static IR drop per rail at virus power | tile 0.7%, top 1.7% | 0.483% VDD, 0.411% VSS (tile run 12); each copy on its own virus replay 0.366 to 0.425% VDD, 0.334 to 0.343% VSS | 1.60% VDD, 1.47% VSS (fabric run 17); was 1.79% and 1.99% (fabric run 12) and 6.29% and 6.12% (fabric run 08) |
 | Router bandwidth | >= 855 Gb/s | 864.0 Gb/s (router bench `peak`) | |
 | Congestion reaction | <= 6 cycles | 2 cycles (router bench `sideband`) | |
 | Hop latency, zero load | <= 6 cycles | | 6 cycles (fabric bench, fabric run 12) |
 | Power virus, accepted injection rate | reported | | 0.593 to 0.631 flit per cycle (fabric bench, fabric run 12) |
-| Power at the virus, TT | reported | 25.1 mW (router workload, tile run 11) | 247.3 mW (fabric run 12) |
+| Power at the virus, TT | reported | 25.1 mW (router workload, tile run 11) | 244.8 mW (fabric run 17) |
 | Layers | tile M1-M6, top M1-M7, M8/M9 power | M1-M6 (tile run 11) | M1-M7 signals, M8/M9 grid only (fabric run 12) |
 | Plain channels between tiles | <= 12 um | | 11.88 um (fabric run 12, final layout) |
 | Outline | tile 10,527 um2, fabric 138,739 um2 | 10,526.8 um2 (102.6 um square) | 379.782 x 365.310 um |
@@ -46,39 +48,40 @@ excerpts of the timing reports in [runs/timing/](runs/timing/).
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (tile run 11) | 26 of 30, 19 of 20 (fabric run 12) |
 | Clock-tree slew at every tree pin, final layout | 60 ps (the tree's target) | 45.8 ps (tile run 11) | 64.2 ps at 1 of 9,751 pins, 8 over the target (fabric run 13) |
 
-![Static drop of the top on VSS under the virus (fabric run 12)](doc/images/ir/cnoc_fabric_VSS_ir.png)
+![Static drop of the top on VDD under the virus (fabric run 17)](doc/images/ir/cnoc_fabric_VDD_ir.png)
 
 ## Status
 
-Release 1.0 is not signed off. The router tile is signed off: its whole
-`signoff run signoff/cnoc_tile.toml --record` in the release run gave
-SIGNOFF PASS (tile run 11).
+Release 1.0 (commit `caf3f1e`) is not signed off, and neither is the later
+design. The router tile is signed off: its whole `signoff run` gave SIGNOFF
+PASS in the release run (tile run 11) and again with the fabric's new feed
+points (tile run 12).
 
-The fabric top reaches GDS at full size with the eight tile GDS merged, and
-is routed against the tile abstract that sign-off names. Its routing and DRC
-checks are clean: the 622 rule faults and the 10 V4 markers of fabric run 08
-are gone (fabric run 12). The release run of the top ended with SIGNOFF FAIL
-on the following items.
+After release 1.0 the top's grid and hold plan were changed (run records
+[14](runs/cnoc_fabric_14_grid.rst) and [17](runs/cnoc_fabric_17_release.rst)).
+VSS straps beside each tile's centre line, 28 V6 cuts at each tile pin
+crossing, M6 straps in the south margin and an M7 strap of each net inside
+the west and east edges bring the top's drop within its share of 1.7%:
+1.60% on VDD and 1.47% on VSS (fabric run 17). Hold buffers for the input
+ports now go in at the tree stage, and the ECO runs in two passes. The whole
+sign-off of that layout (`make signoff` in a clean clone of `6514eb1`,
+resumed at the ECO stage after `f35472e`) fails on the following items.
 
-* The static drop misses the top's share of 1.7% at 1.79% on VDD and 1.99%
-  on VSS (fabric run 12), after three attempts. The rest lies in the M7, M8
-  and M9 mesh under the tiles' current. It is listed in `signoff/pending`.
-* Setup missed by 7.2 ps at local 3's input registers, because the ECO's
-  repair margin of 10 ps did not cover the difference between the flow's and
-  sign-off's extraction. The ECO with a 30 ps margin on the same routed
-  database gives +0.5 ps at sign-off (fabric run 13), whose routing, DRC and
-  LVS also pass. Its whole run failed levels, record and ir only because its
-  folder held a copy of the tile's GDS that no tile run had judged, so the
-  tiles counted no power there (run record 13).
-* The pending rows for routing and DRC had nothing left under them, which
-  sign-off counts as a failure; they were removed after the run.
+* Setup misses by 21.9 ps at one of 22,123 endpoints, from the link station
+  of router 2's port 2 to tile 3; the flow's extraction read -6.7 ps there.
+* Five pins exceed the 320 ps slew limit at SS (worst 365.8 ps), on nets
+  that the ECO laid again.
+* The ir check failed only on its pending row, which had nothing left under
+  it and was removed after the run.
 
-The project's own checks in the release run passed but for two: flat timing
-at func SS (-9.7 ps on the same paths, -1.2 ps after the ECO of fabric run 13) and the
-top's clock-tree slew (8 of 9,751 tree pins over the 60 ps target, worst
-64.4 ps), which is listed in `signoff/pending`. Scan shift through every
-chain, the four-state reset checks, the floorplan and Vt targets on the
-final layouts and the drop of every tile copy passed.
+Its DRC check and the project's own checks had not finished when these
+records were written, so the figures of flat timing, clock-tree slew and
+the copies' drop in the table still come from fabric runs 12 and 13, and the
+rows of `signoff/pending` for them stand. A further ECO pass on the routed
+database of fabric run 17, then a whole run, is the next step. Six mutants
+survive with reasons in the run records: tile mutant 23 and fabric mutants
+0, 12, 27 and 109 act only on traffic that the routing rules never produce,
+and fabric mutant 6 changes a value that never reaches an output.
 
 The RTL was frozen at `5055176`. One change followed, with its reason in
 [runs/cnoc_bench_01_acceptance.rst](runs/cnoc_bench_01_acceptance.rst): a
