@@ -29,6 +29,10 @@ whole run gave the following lines::
     PASS  lvs          7 of 7 items passed, 1260 s
     FAIL  ir           2 of 3 items passed, 1953 s
             fail pending/*: nothing fails under the pending row cnoc_fabric:ir: remove the row
+    PASS  routing      6 of 6 items passed, 2177 s
+    PASS  drc          3 of 3 items passed, 2520 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF FAIL cnoc_fabric (not signed off): 26 passed; failed: ir, slack, electrical
 
 The drop meets the top's share on both rails for the first time: 11.2 mV
 (1.60%) on VDD at a cell of local 5's unit in the north margin, and 10.3 mV
@@ -52,11 +56,22 @@ Top's power at the virus (mW)     46.8             44.2
 
 The setup miss and the slews are new. The miss lies on one bit from the
 link station of router 2's port 2 to tile 3, where the flow's extraction
-read -6.7 ps. Both are listed in ``signoff/pending``; a further ECO pass on
-this routed database is the next step.
+read -6.7 ps. Both are listed in ``signoff/pending``. A third ECO pass on this
+routed database, outside the run, read +12.4 ps in the flow with no router
+violation, but left three pins over the slew limit (worst 419.9 ps at
+``rebuffer868/A``), so the slews need a repair of their own. Routing, DRC
+(282 of 1,406 windows) and LVS pass, and the levels check found the tile
+run that judged the tiles' GDS, so the tiles' power is in the ir check.
 
-Not run or not finished when this record was written: the top's DRC check,
-and the project's own checks that ``make signoff`` runs after it (flat
-timing, the drop of each tile copy, clock-tree slew, scan shift, the
-four-state checks, and the floorplan and Vt targets). Their figures in the
-README and in ``signoff/pending`` still come from fabric runs 12 and 13.
+The project's own checks that ``make signoff`` runs after the sign-off gave
+the following results. Scan shift through all 37 chains of the top and 4 of
+the tile, the four-state reset checks on RTL and netlists of both levels,
+the Vt shares (1.5% SLVT on the top's final layout, 8.1% on the tile's), the
+tile's clock slew and the drop of every tile copy (0.366 to 0.425% on VDD,
+0.334 to 0.343% on VSS) passed. Flat timing passed FF and the shift mode and
+missed func SS by 6.8 ps at the same link path, where the local input paths
+that missed in fabric runs 12 and 13 now pass. The top's clock-tree slew
+failed at 25 of 9,591 pins (worst 70.1 ps, against 8 pins and 64.4 ps in
+fabric run 12), and the floorplan check on the final layout found 2 of the
+3,356 counter-bank and APB cells outside the strip. The misses are listed in
+``signoff/pending``.

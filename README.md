@@ -31,10 +31,10 @@ excerpts of the timing reports in [runs/timing/](runs/timing/).
 |---|---|---|---|
 | Fabric clock at SS, 0.63 V, 100 C, 5% OCV | 740.7 ps, setup slack >= 0 | +32.0 ps (tile run 11, sign-off) | -21.9 ps at 1 of 22,123 endpoints (fabric run 17, sign-off), not met; +0.5 ps in fabric run 13 |
 | Hold at SS and FF | >= 0 | +7.1 ps at FF (tile run 11, sign-off) | +2.2 ps at FF (fabric run 17, sign-off) |
-| Flat timing across both levels, SS and FF, both modes | setup and hold >= 0 | | -1.2 ps setup at func SS, not met; hold +10.1 ps (fabric run 13, own check) |
+| Flat timing across both levels, SS and FF, both modes | setup and hold >= 0 | | -6.8 ps setup at func SS at one endpoint, not met; hold +5.1 ps (fabric run 17, own check) |
 | Placed instances | about 345,000 in all | 41,149 per copy (tile run 11) | 46,116 of the top; 375,308 with the eight copies (fabric run 17) |
-| SLVT share of instances | <= 32% | 8.1% on the final layout (tile run 11) | 4.5% on the final layout (fabric run 12) |
-| Static IR drop per rail at virus power | tile 0.7%, top 1.7% | 0.483% VDD, 0.411% VSS (tile run 12); each copy on its own virus replay 0.366 to 0.425% VDD, 0.334 to 0.343% VSS | 1.60% VDD, 1.47% VSS (fabric run 17); was 1.79% and 1.99% (fabric run 12) and 6.29% and 6.12% (fabric run 08) |
+| SLVT share of instances | <= 32% | 8.1% on the final layout (tile run 11) | 1.5% on the final layout (fabric run 17) |
+| Static IR drop per rail at virus power | tile 0.7%, top 1.7% | 0.483% VDD, 0.411% VSS (tile run 12); each copy on its own virus replay 0.366 to 0.425% VDD, 0.334 to 0.343% VSS (tile run 12) | 1.60% VDD, 1.47% VSS (fabric run 17); was 1.79% and 1.99% (fabric run 12) and 6.29% and 6.12% (fabric run 08) |
 | Router bandwidth | >= 855 Gb/s | 864.0 Gb/s (router bench `peak`) | |
 | Congestion reaction | <= 6 cycles | 2 cycles (router bench `sideband`) | |
 | Hop latency, zero load | <= 6 cycles | | 6 cycles (fabric bench, fabric run 12) |
@@ -45,8 +45,8 @@ excerpts of the timing reports in [runs/timing/](runs/timing/).
 | Outline | tile 10,527 um2, fabric 138,739 um2 | 10,526.8 um2 (102.6 um square) | 379.782 x 365.310 um |
 | Tile starting utilization | 62% | 61.84% (tile run 11) | |
 | Line and branch coverage | >= 90% | 100% and 99.15% (tile run 11) | 99.67% and 98.69% (fabric run 12) |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (tile run 11) | 26 of 30, 19 of 20 (fabric run 12) |
-| Clock-tree slew at every tree pin, final layout | 60 ps (the tree's target) | 45.8 ps (tile run 11) | 64.2 ps at 1 of 9,751 pins, 8 over the target (fabric run 13) |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (tile run 11) | 26 of 30, 19 of 20 (fabric run 12; fabric run 17 passed the same check) |
+| Clock-tree slew at every tree pin, final layout | 60 ps (the tree's target) | 45.8 ps (tile run 11) | 70.1 ps, 25 of 9,591 pins over the target (fabric run 17), not met |
 
 ![Static drop of the top on VDD under the virus (fabric run 17)](doc/images/ir/cnoc_fabric_VDD_ir.png)
 
@@ -74,11 +74,14 @@ resumed at the ECO stage after `f35472e`) fails on the following items.
 * The ir check failed only on its pending row, which had nothing left under
   it and was removed after the run.
 
-Its DRC check and the project's own checks had not finished when these
-records were written, so the figures of flat timing, clock-tree slew and
-the copies' drop in the table still come from fabric runs 12 and 13, and the
-rows of `signoff/pending` for them stand. A further ECO pass on the routed
-database of fabric run 17, then a whole run, is the next step. Six mutants
+Its routing, DRC, LVS and levels checks pass. Of the project's own checks,
+flat timing misses by 6.8 ps at the same link path (the local input paths
+that missed in fabric runs 12 and 13 now pass), the top's clock-tree slew
+fails at 25 pins (worst 70.1 ps), and the final-layout floorplan check finds
+2 of 3,356 counter-bank cells outside the strip; the rest pass. A third ECO
+pass on the routed database read +12.4 ps in the flow but left three slews
+over the limit, so the slews need a repair of their own before the next
+whole run. Six mutants
 survive with reasons in the run records: tile mutant 23 and fabric mutants
 0, 12, 27 and 109 act only on traffic that the routing rules never produce,
 and fabric mutant 6 changes a value that never reaches an output.
@@ -109,6 +112,8 @@ committed.
 `make ci` runs the function checks and the simulator benches beside the
 flows. From a clean clone of commit `1679942` at 8 threads, `.ci/run` passed
 all 16 steps in 23 minutes, against an aim of 30. Its fabric flat timing step
-passed on the miss that `signoff/pending` lists.
+passed on the miss that `signoff/pending` lists. CI was not run again on the
+commits after it, whose flows and benches `make signoff` and the simulator
+targets ran instead (fabric run 17).
 Known misses that `signoff` reports are listed with their figures in
 [signoff/pending](signoff/pending).
