@@ -10,7 +10,7 @@ design is in ASAP7 and runs at 1.35 GHz at the slow corner.
 
 ![Router tile, final layout (tile run 06)](doc/images/cnoc_tile.png)
 
-![Fabric top, final layout with the eight tiles (fabric run 08)](doc/images/cnoc_fabric.png)
+![Fabric top, final layout with the eight tiles (fabric run 17)](doc/images/cnoc_fabric.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 port and register behaviour is in [doc/interface.rst](doc/interface.rst), and
