@@ -157,7 +157,7 @@ fabric-cts: $(FABRIC_DIR)/4_cts.odb
 # ----------------------------------------------------------------------------
 
 FABRIC_ROUTE_INPUTS := $(FABRIC_DIR)/4_cts.def $(FABRIC_SDC) $(FABRIC_VIEWS) $(FABRIC_SETTINGS) flow/fabric/route.tcl \
-                       flow/fabric/detailed_route.tcl
+                       flow/fabric/detailed_route.tcl flow/fabric/electrical.tcl
 
 $(FABRIC_DIR)/5_route.stamp: $(FABRIC_DIR)/4_cts.odb fabric-stamp-check
 	$(call FABRIC_STAMP,$@,$(FABRIC_ROUTE_INPUTS),)
@@ -174,7 +174,7 @@ fabric-route: $(FABRIC_DIR)/5_route.odb
 # ----------------------------------------------------------------------------
 
 FABRIC_ECO_INPUTS := $(FABRIC_DIR)/5_route.def $(FABRIC_SDC) $(FABRIC_VIEWS) $(FABRIC_SETTINGS) flow/fabric/eco.tcl \
-                     flow/fabric/detailed_route.tcl
+                     flow/fabric/detailed_route.tcl flow/fabric/electrical.tcl
 
 $(FABRIC_DIR)/5_eco.stamp: $(FABRIC_DIR)/5_route.odb fabric-stamp-check
 	$(call FABRIC_STAMP,$@,$(FABRIC_ECO_INPUTS),)

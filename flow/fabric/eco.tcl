@@ -6,6 +6,7 @@ source flow/fabric/views.tcl
 source flow/common/timing_summary.tcl
 source flow/fabric/settings.tcl
 source flow/fabric/detailed_route.tcl
+source flow/fabric/electrical.tcl
 
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
@@ -45,147 +46,9 @@ foreach inst [$block getInsts] {
 # Electrical misses
 # ----------------------------------------------------------------------------
 
-# Electrical repair is not run here, because on routed wires it also
-# buffers every net over a tile for sharper edges (5,954 buffers on the
-# first try, which broke setup by 164 ps). Pins within 15% of their slew
-# limit count as misses here, because the wires that the router lays again
-# round a changed cell come out longer. Sign-off also takes slews on the
-# nets that a mode holds constant (the test_mode inverter drove 34 fF at
-# 0.52 ns), which timing here leaves without a transition, so the case
-# analysis is lifted for the list.
-set case_ports [get_ports {scan_en test_mode}]
-unset_case_analysis $case_ports
-set_max_transition 272.0 [current_design]
-
-# Nets of the pins that break a slew or load limit, with their drivers
-proc missed_nets {report_file} {
-    report_check_types -max_slew -max_capacitance -violators > $report_file
-    set handle [open $report_file]
-    set nets [dict create]
-    foreach line [split [read $handle] "\n"] {
-        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
-            continue
-        }
-        set pin [get_pins -quiet $pin_name]
-        if {$pin ne ""} {
-            dict set nets [get_full_name [get_nets -of_objects $pin]] 1
-        }
-    }
-    close $handle
-    return [dict keys $nets]
-}
-
-proc stronger_master {name} {
-    if {[regexp {^BUFx[0-9a-z]+_ASAP7_75t_(\w+)$} $name -> flavour]} {
-        return BUFx16f_ASAP7_75t_$flavour
-    }
-    if {[regexp {^INVx[0-9a-z]+_ASAP7_75t_(\w+)$} $name -> flavour]} {
-        return INVx13_ASAP7_75t_$flavour
-    }
-    if {[regexp {^SDFHx([1-3])_ASAP7_75t_(\w+)$} $name -> size flavour]} {
-        return SDFHx[expr {$size + 1}]_ASAP7_75t_$flavour
-    }
-    return ""
-}
-
-# A net with many loads is split: its loads are halved along the longer
-# side of their box until no group holds more than the group size, and each
-# group gets its own buffer at its centre. On the scan enable leaves of the
-# counter bank, 65 flops over the strip, a stronger driver left the far
-# pins at 340 ps after the wires were laid again (fabric run 08), because
-# there the slew comes from the wire.
-set group_size   16
-set group_buffer BUFx6f_ASAP7_75t_R
-
-proc pin_point {pin} {
-    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc split_groups {points limit} {
-    if {[llength $points] <= $limit} {
-        return [list $points]
-    }
-    set xs [lmap point $points {lindex $point 1}]
-    set ys [lmap point $points {lindex $point 2}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $points]
-    set half [expr {[llength $sorted] / 2}]
-    concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-           [split_groups [lrange $sorted $half end] $limit]
-}
-
-proc split_net {net_name} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set loads [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction==input"]
-    set points [lmap pin $loads {concat [list $pin] [pin_point $pin]}]
-    set count 0
-    foreach group [split_groups $points $::group_size] {
-        set x [expr {double([tcl::mathfunc::round [expr ([join [lmap point $group {lindex $point 1}] +]) / [llength $group]]]) / $dbu}]
-        set y [expr {double([tcl::mathfunc::round [expr ([join [lmap point $group {lindex $point 2}] +]) / [llength $group]]]) / $dbu}]
-        insert_buffer -buffer_cell $::group_buffer -load_pins [lmap point $group {lindex $point 0}] \
-            -location [list $x $y] -buffer_name eco_split -net_name eco_split
-        incr count
-    }
-    return $count
-}
-
-proc load_count {net_name} {
-    llength [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction==input"]
-}
-
-# Nets with more loads than a group are split at once, a port net that
-# misses gets a buffer after the port, and every other miss gets a
-# stronger driver of the same kind and flavour
-set split_buffers 0
-set drivers [dict create]
-set port_nets [dict create]
-foreach net_name [missed_nets $reports/${to}_electrical_before.rpt] {
-    set net [get_nets $net_name]
-    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-    if {[load_count $net_name] > $group_size && $driver ne ""} {
-        incr split_buffers [split_net $net_name]
-    } elseif {$driver ne ""} {
-        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-    } elseif {[get_ports -quiet -of_objects $net] ne ""} {
-        dict set port_nets $net_name 1
-    }
-}
-
-foreach net_name [dict keys $port_nets] {
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [get_nets $net_name] -buffer_name eco_port -net_name eco_port
-}
-
-set resized 0
-foreach name [dict keys $drivers] {
-    set inst [$block findInst $name]
-    set master [stronger_master [[$inst getMaster] getName]]
-    if {$master eq "" || $master eq [[$inst getMaster] getName]} {
-        puts "eco: no stronger cell for $name ([[$inst getMaster] getName])"
-        continue
-    }
-    # Corner buffers stay as placed: stronger ones did not fit their packed
-    # corners, and left 38 routing violations there
-    if {[$inst isDoNotTouch]} {
-        puts "eco: $name is kept from repair"
-        continue
-    }
-    replace_cell [get_cells $name] $master
-    incr resized
-}
-puts "eco: [dict size $drivers] drivers of electrical misses, $resized given a stronger cell"
-
-# A net that still misses after that is split as well
-foreach net_name [missed_nets $reports/${to}_electrical_resized.rpt] {
-    if {[load_count $net_name] <= $group_size} {
-        puts "eco: $net_name misses with [load_count $net_name] loads and is left"
-        continue
-    }
-    incr split_buffers [split_net $net_name]
-}
-puts "eco: $split_buffers group buffers inserted"
+# Pins within 15% of their slew limit count as misses here, because the
+# wires that the router lays again round a changed cell come out longer
+electrical_repair $reports $to $fabric_electrical_limit_ps 320.0 eco
 
 # An input that reaches logic with no buffer gets one after its port. Port
 # buffering in placement passed over presetn, which drives only the clear
@@ -206,8 +69,6 @@ foreach port [all_inputs] {
         puts "eco: [get_full_name $port] gets a buffer after the port"
     }
 }
-set_max_transition 320.0 [current_design]
-set_case_analysis 0 $case_ports
 
 # ----------------------------------------------------------------------------
 # Setup and hold

@@ -6,6 +6,7 @@ source flow/fabric/views.tcl
 source flow/common/timing_summary.tcl
 source flow/fabric/settings.tcl
 source flow/fabric/detailed_route.tcl
+source flow/fabric/electrical.tcl
 
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
@@ -37,10 +38,18 @@ timing_summary 5_global_route $reports
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
-# Electrical repair stays with the clock tree stage. On global-route wires
-# it buffers every net that runs over a tile for sharper edges (15,473 nets
-# and 26,333 buffers on the first try), which no limit asks for, and the
-# incremental route then overflows.
+# The stock electrical repair stays with the clock tree stage. On
+# global-route wires it buffers every net that runs over a tile for sharper
+# edges (15,473 nets and 26,333 buffers on the first try), which no limit
+# asks for, and the incremental route then overflows. The placement
+# estimate of that stage misses the detours round the tiles, though: with
+# the case analysis lifted, global-route wires put 1,650 pins of 95 nets
+# within 15% of the slew limit (scan enable leaves, scan links, tile
+# outputs), and the repair on the routed database mended them by relaying
+# 295 nets, which took setup from +1.8 to -49.0 ps and made a 43 um link of
+# two buffers 192 um long (fabric run 17's flow). Those nets are repaired
+# here, before detailed routing, by the repair that the routed database
+# also runs.
 #
 # Hold is left to the tree stage and the repair on the routed database.
 # Global-route wires put the clock of the local-port registers up to 37 ps
@@ -49,6 +58,12 @@ timing_summary 5_global_route $reports
 # paths then missed setup in flat timing (fabric run 12).
 global_route -start_incremental
 repair_timing -setup -setup_margin $fabric_setup_margin_ps
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+electrical_repair $reports 5_global_route $fabric_electrical_limit_ps 320.0 route
 detailed_placement
 global_route -end_incremental
 

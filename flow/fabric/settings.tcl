@@ -159,6 +159,11 @@ set fabric_route_gate_share     0.12
 # +8.7 ps and sign-off -7.2 ps at local 3's input registers (fabric run 12).
 set fabric_eco_setup_margin_ps 30.0
 
+# Electrical repair on global-route and routed wires counts a pin within 15%
+# of its slew limit as a miss, because the wires that the router lays round
+# a changed cell come out longer
+set fabric_electrical_limit_ps 272.0
+
 # ----------------------------------------------------------------------------
 # Final
 # ----------------------------------------------------------------------------
