@@ -179,14 +179,34 @@ FABRIC_ECO_INPUTS := $(FABRIC_DIR)/5_route.def $(FABRIC_SDC) $(FABRIC_VIEWS) $(F
 $(FABRIC_DIR)/5_eco.stamp: $(FABRIC_DIR)/5_route.odb fabric-stamp-check
 	$(call FABRIC_STAMP,$@,$(FABRIC_ECO_INPUTS),)
 
-# Two passes: wires that the first pass lays again round its new cells can
-# come out longer and leave a driver too weak (a BUFx2 on 46 fF, -49.0 ps
-# after one pass in fabric run 17's trial), and the second pass mends them
+# Passes until one is closed (its report 5_eco_N_closing.rpt): wires that a
+# pass lays again round its new cells can come out longer and leave a driver
+# too weak (a BUFx2 on 46 fF, -49.0 ps after one pass in fabric run 17's
+# trial; a link of two buffers from 45 to 196 um after the second pass in
+# fabric run 18's first trial), and the next pass mends them. The last pass
+# is copied to 5_eco.
+FABRIC_ECO_PASSES := 4
+
 $(FABRIC_DIR)/5_eco.odb: $(FABRIC_DIR)/5_eco.stamp
-	@rm -f $@ $(FABRIC_DIR)/5_eco.def $(FABRIC_DIR)/5_eco_1.odb
-	$(call FABRIC_RUN,5_eco_1,$(FABRIC_ENV) ECO_FROM=5_route ECO_TO=5_eco_1 $(TOOLS_PNR_RUN) flow/fabric/eco.tcl)
-	@cat $(FABRIC_REPORTS)/5_eco_1_summary.rpt
-	$(call FABRIC_RUN,5_eco,$(FABRIC_ENV) ECO_FROM=5_eco_1 ECO_TO=5_eco $(TOOLS_PNR_RUN) flow/fabric/eco.tcl)
+	@rm -f $@ $(FABRIC_DIR)/5_eco.def $(FABRIC_DIR)/5_eco.spef $(FABRIC_DIR)/5_eco_[0-9].* $(FABRIC_REPORTS)/5_eco_[0-9]_*
+	@mkdir -p $(FABRIC_LOGS) $(FABRIC_REPORTS)
+	@from=5_route; \
+	for pass in $$(seq 1 $(FABRIC_ECO_PASSES)); do \
+	    to=5_eco_$$pass; start=$$(date +%s); \
+	    if ! $(FABRIC_ENV) ECO_FROM=$$from ECO_TO=$$to $(TOOLS_PNR_RUN) flow/fabric/eco.tcl > $(FABRIC_LOGS)/$$to.log 2>&1; then \
+	        tail -n 25 $(FABRIC_LOGS)/$$to.log; echo "$$to: failed, see $(FABRIC_LOGS)/$$to.log"; exit 1; \
+	    fi; \
+	    echo "$$to: done in $$(( $$(date +%s) - start )) s" | tee -a $(FABRIC_LOGS)/$$to.log; \
+	    cat $(FABRIC_REPORTS)/$${to}_closing.rpt; \
+	    from=$$to; \
+	    if grep -q '^closed *1$$' $(FABRIC_REPORTS)/$${to}_closing.rpt; then break; fi; \
+	done; \
+	grep -q '^closed *1$$' $(FABRIC_REPORTS)/$${from}_closing.rpt || echo "5_eco: $$from is the last pass and is not closed"; \
+	for suffix in odb def spef; do cp $(FABRIC_DIR)/$$from.$$suffix $(FABRIC_DIR)/5_eco.$$suffix; done; \
+	for report in summary setup_SS setup_FF hold_SS hold_FF electrical electrical_closing closing drc; do \
+	    cp $(FABRIC_REPORTS)/$${from}_$$report.rpt $(FABRIC_REPORTS)/5_eco_$$report.rpt; \
+	done; \
+	echo "5_eco: $$from"
 	@cat $(FABRIC_REPORTS)/5_eco_summary.rpt
 
 fabric-eco: $(FABRIC_DIR)/5_eco.odb

@@ -169,7 +169,7 @@ global_route -end_incremental
 # Detailed route of the touched nets
 # ----------------------------------------------------------------------------
 
-route_fabric $reports/${to}_drc.rpt eco
+set router_violations [route_fabric $reports/${to}_drc.rpt eco]
 
 write_db  $results/$to.odb
 write_def $results/$to.def
@@ -184,3 +184,36 @@ foreach corner {SS FF} {
     read_spef -corner $corner $results/$to.spef
 }
 timing_summary $to $reports
+
+# ----------------------------------------------------------------------------
+# Closing check of the pass
+# ----------------------------------------------------------------------------
+
+# Wires that a pass lays again round its cells can come out far longer: the
+# last of two passes took a link of two buffers from 45 to 196 um, which
+# sign-off then read at 424 ps against the 320 ps limit (fabric run 18's
+# first trial). A pass is closed when the router leaves no violation, setup
+# and hold meet at both corners, and no pin, with the case analysis lifted,
+# is over the closing slew; make runs passes until one is closed. The
+# closing slew sits below the limit by the difference seen between the
+# flow's extraction and sign-off's (408 against 424 ps on that pin).
+set case_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $case_ports
+set_max_transition $fabric_eco_closing_slew_ps [current_design]
+report_check_types -max_slew -max_capacitance -violators > $reports/${to}_electrical_closing.rpt
+set handle [open $reports/${to}_electrical_closing.rpt]
+set electrical_misses [regexp -all -line {\(VIOLATED\)\s*$} [read $handle]]
+close $handle
+set_max_transition 320.0 [current_design]
+set_case_analysis 0 $case_ports
+
+set setup_worst [expr {min([worst_slack -max -corner SS], [worst_slack -max -corner FF])}]
+set hold_worst  [expr {min([worst_slack -min -corner SS], [worst_slack -min -corner FF])}]
+set closed [expr {$router_violations == 0 && $setup_worst >= 0 && $hold_worst >= 0 && $electrical_misses == 0}]
+set closing [open $reports/${to}_closing.rpt w]
+puts $closing [format "%-20s %d" router_violations $router_violations]
+puts $closing [format "%-20s %.1f" setup_worst_ps $setup_worst]
+puts $closing [format "%-20s %.1f" hold_worst_ps $hold_worst]
+puts $closing [format "%-20s %d" electrical_misses $electrical_misses]
+puts $closing [format "%-20s %d" closed $closed]
+close $closing

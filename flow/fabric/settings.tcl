@@ -164,6 +164,10 @@ set fabric_eco_setup_margin_ps 30.0
 # a changed cell come out longer
 set fabric_electrical_limit_ps 272.0
 
+# A pass of that repair is closed when no pin is over this slew, and make
+# runs passes, up to FABRIC_ECO_PASSES, until one is
+set fabric_eco_closing_slew_ps 300.0
+
 # ----------------------------------------------------------------------------
 # Final
 # ----------------------------------------------------------------------------
