@@ -1108,7 +1108,7 @@ Tile skew at port registers (limit 30 ps)      6.7 ps            tile run 06
 Tile clock-pin slew at TT                      30.9 ps           tile run 06
 Tile clock-pin insertion in the views, SS      174 to 258 ps     fabric run 05
 Tile worst slew at a tree pin, SS               45.8 ps           tile run 07 layout
-Top worst slew at a tree pin, SS                72.1 ps           fabric run 08 layout
+Top worst slew at a tree pin, SS                70.2 ps           fabric run 18 layout
 =============================================  ================  ===============================
 
 The constraints set no clock-path transition limit, so the 60 ps is a target
@@ -1116,12 +1116,16 @@ of the tree builder that sign-off's clock check does not read at every pin.
 The project's own check (``make tile-clock-slew fabric-clock-slew``) reads the
 slew at every pin of each tree, buffers, gates and register clock pins, at SS
 and FF in both modes on the final layout, and fails above 60 ps. The tile
-passes. The top fails at three trunk buffer inputs at the end of long trunk
-wires, 72.1 ps at ``clkbuf_8_6_0_clk/A`` 101 um from its driver. A tree built
-with a bound on the distance between buffers went from 15 to 24 levels and
-asked for 2,000 more hold buffers, and buffering the long clock wires after
-the tree cost 646 setup endpoints, so neither was kept and the miss is
-listed as open.
+passes. The top fails at 23 of its 9,591 tree pins at SS (fabric run 18), all
+on the gated nets of three clock gates, those of local 4's and local 6's
+egress stages and of one member of the flit counters. The worst, an ICGx5,
+drives eight leaf buffers over 77 um of wire, with 63.8 ps at its output and
+70.2 ps at ``clkbuf_leaf_2__13950_/A``. The trials, and why none was kept,
+are listed with the open items of sign-off and in the run record of fabric
+run 18: a bound on the distance between tree buffers, buffers on the long
+clock wires after the tree or halfway along them, a lower slew aim, and the
+kit's strongest gate, ICGx8DC, before the tree or on the routed database.
+
 11.4 Crossings and exceptions
 -----------------------------
 
