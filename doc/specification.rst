@@ -1016,6 +1016,7 @@ Top under the fabric virus, before (fabric run 08)  6.29          6.12          
 Top under the fabric virus, first grid (run 12)     1.79          1.99          1.7
 Tile, router workload, VSS pair (tile run 12)       0.483         0.411         0.7
 Top under the fabric virus, after (fabric run 17)   1.60          1.47          1.7
+Top, final layout of fabric run 18                  1.59          1.46          1.7
 ==================================================  ============  ============  ==============
 
 The tile, every copy and the top are within their shares after the fixes.

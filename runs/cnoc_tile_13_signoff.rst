@@ -1,5 +1,5 @@
 Tile run 13: sign-off in the clean clone of fabric run 18
-========================================================
+=========================================================
 
 ``make signoff`` ran in a clean clone of commit ``0db49a2`` at 8 threads on
 a new machine. The tile flow rebuilt the tile of tile runs 10 and 12, and
