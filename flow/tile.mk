@@ -26,12 +26,13 @@ TILE_ENV       := DESIGN_NAME=$(TILE_TOP) RESULTS_DIR=$(TILE_DIR) REPORTS_DIR=$(
 # ----------------------------------------------------------------------------
 
 # A stage is redone only when the sha256 of its inputs changes. The stamp
-# recipe runs every time but rewrites the stamp only on a change.
+# recipe runs every time but rewrites the stamp only on a change, through
+# a file of its own process, so that makes run side by side do not race.
 # $(1): stamp file, $(2): input files, $(3): settings text
 define TILE_STAMP
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2); echo '$(3)'; } > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
+	@new=$(1).new.$$$$; { sha256sum $(2); echo '$(3)'; } > $$new; \
+	if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); echo "$(notdir $(1)): inputs changed"; fi
 endef
 
 # $(1): log name, $(2): command

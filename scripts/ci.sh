@@ -11,6 +11,7 @@ mkdir -p "$out"
 passed=0
 failed=0
 failures=()
+lanes=()
 
 # One step: a name, then the command; its log goes to build/ci
 step() {
@@ -31,48 +32,95 @@ step() {
   grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF " "$log" | tail -n 40 || true
 }
 
-# Function: RTL, benches, coverage, mutants. These use one or two threads
+# A lane: a name, then a function of steps, run in the background. Its
+# output and its counts go to build/ci/lane_NAME.txt.
+lane() {
+  local name=$1
+  shift
+  (
+    passed=0
+    failed=0
+    failures=()
+    "$@"
+    echo "lane steps: $passed $failed ${failures[*]}"
+  ) > "$out/lane_$name.txt" 2>&1 &
+  lanes+=("$name:$!")
+}
+
+# Waits for every lane and adds its counts; a lane that left no counts
+# fails under its own name
+collect() {
+  local entry name
+  for entry in "${lanes[@]}"; do
+    name=${entry%%:*}
+    wait "${entry##*:}"
+    grep -v '^lane steps:' "$out/lane_$name.txt"
+    read -r _ _ lane_passed lane_failed lane_failures < <(grep '^lane steps:' "$out/lane_$name.txt" || echo "lane steps: 0 1 lane_$name")
+    passed=$((passed + lane_passed))
+    failed=$((failed + lane_failed))
+    [ -z "$lane_failures" ] || failures+=($lane_failures)
+  done
+  lanes=()
+}
+
+# Function: RTL, benches, coverage, mutants. These use one to four threads
 # each, so they run beside the flows, which take eight.
-(
+tile_function() {
   step "tile function" signoff run signoff/cnoc_tile.toml --only lock,design,bench,coverage,mutants --out "$out/tile_function"
+}
+fabric_function() {
   step "fabric function" signoff run signoff/cnoc_fabric.toml --only lock,design,bench,coverage,mutants --out "$out/fabric_function"
+}
+simulator_benches() {
   step "simulator benches" make sim-tile sim-fabric sim-tile-cases sim-fabric-cases
-  echo "function steps: $passed $failed ${failures[*]}"
-) > "$out/function.txt" 2>&1 &
-function_pid=$!
+}
+lane tile_function tile_function
+lane fabric_function fabric_function
+lane simulator_benches simulator_benches
 
-# Tile flow at full size, through detailed routing
+# Tile flow at full size, through detailed routing; its checks run beside
+# the fabric flow
 step "tile flow" make tile-final tile-abstract
-step "tile route gate" make tile-route-gate
-step "tile floorplan targets" make tile-check-floorplan tile-vt-share
-step "tile pin band and abstract" make tile-check-band tile-check-abstract
-step "tile early" signoff run signoff/cnoc_tile.toml --early build/cnoc_tile/3_place.def --out "$out/tile_early"
-step "tile equivalence" make tile-equiv
+tile_checks() {
+  step "tile route gate" make tile-route-gate
+  step "tile floorplan targets" make tile-check-floorplan tile-vt-share
+  step "tile pin band and abstract" make tile-check-band tile-check-abstract
+  step "tile early" signoff run signoff/cnoc_tile.toml --early build/cnoc_tile/3_place.def --out "$out/tile_early"
+  step "tile equivalence" make tile-equiv
+}
+lane tile_checks tile_checks
 
-# Fabric flow at full size, through detailed routing
+# Fabric flow at full size, through detailed routing; its checks run side
+# by side after it
 step "fabric flow" make fabric-final
-step "fabric route gate" make fabric-route-gate
-step "fabric floorplan targets" make fabric-check-floorplan fabric-vt-share fabric-bumps
-step "fabric early" signoff run signoff/cnoc_fabric.toml --early build/cnoc_fabric/3_place.def --out "$out/fabric_early"
-step "fabric equivalence" make fabric-equiv
+fabric_checks() {
+  step "fabric route gate" make fabric-route-gate
+  step "fabric floorplan targets" make fabric-check-floorplan fabric-vt-share fabric-bumps
+  step "fabric early" signoff run signoff/cnoc_fabric.toml --early build/cnoc_fabric/3_place.def --out "$out/fabric_early"
+}
+fabric_equivalence() {
+  step "fabric equivalence" make fabric-equiv
+}
 # A miss of flat timing passes only while signoff/pending lists it
-step "fabric flat timing" bash -c 'make fabric-flat-timing || { grep -q "^fabric_flat_timing " signoff/pending && echo "fabric flat timing: listed miss in signoff/pending"; }'
-
+fabric_flat_timing() {
+  step "fabric flat timing" bash -c 'make fabric-flat-timing || { grep -q "^fabric_flat_timing " signoff/pending && echo "fabric flat timing: listed miss in signoff/pending"; }'
+}
 # Own checks shown failing on their bad inputs
-step "own check cases" make tile-check-cases tile-check-abstract-case fabric-check-cases route-gate-case \
-  tile-equiv-case fabric-flat-timing-case tile-ir-copies-case tile-clock-slew-case timing-excerpts-case
+own_check_cases() {
+  step "own check cases" make tile-check-cases tile-check-abstract-case fabric-check-cases route-gate-case \
+    tile-equiv-case fabric-flat-timing-case tile-ir-copies-case tile-clock-slew-case timing-excerpts-case
+}
+lane fabric_checks fabric_checks
+lane fabric_equivalence fabric_equivalence
+lane fabric_flat_timing fabric_flat_timing
+lane own_check_cases own_check_cases
 
-# Function checks of both levels, collected at the end
-wait "$function_pid"
-grep -v '^function steps:' "$out/function.txt"
-read -r _ _ function_passed function_failed function_failures < <(grep '^function steps:' "$out/function.txt" || echo "function steps: 0 1 function")
-passed=$((passed + function_passed))
-failed=$((failed + function_failed))
-[ -z "$function_failures" ] || failures+=($function_failures)
+# Every lane, collected at the end
+collect
 
 echo
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"
 fi
-echo "ci: $passed passed, $failed failed"
+echo "ci: $passed passed, $failed failed ($SECONDS s)"
 [ "$failed" -eq 0 ]
