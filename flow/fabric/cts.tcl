@@ -5,6 +5,7 @@
 source flow/fabric/views.tcl
 source flow/common/timing_summary.tcl
 source flow/fabric/settings.tcl
+source flow/fabric/strip.tcl
 
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
@@ -61,6 +62,102 @@ set_propagated_clock [all_clocks]
 set_max_transition -clock_path $fabric_clock_slew_ps [get_clocks clk]
 
 # ----------------------------------------------------------------------------
+# Clock gates sized for their gated nets
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+# Input pins on a gate's output net, the gate's own pins aside
+proc gate_load_pins {inst} {
+    set pins {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getInst] ne $inst && [$iterm isInputSignal]} {
+            lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    return $pins
+}
+
+proc worst_slew {pins} {
+    set worst 0.0
+    foreach pin $pins {
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    return $worst
+}
+
+set resized {}
+set buffered {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(ICG[^_]*)_ASAP7_75t_(\w+)$} $master -> size flavour]} {
+        continue
+    }
+    set loads  [gate_load_pins $inst]
+    set before [worst_slew $loads]
+    if {$before <= $fabric_clock_gate_slew_ps} {
+        continue
+    }
+    set best [list $master $before]
+    set index [lsearch -exact $fabric_clock_gate_masters $size]
+    if {$index >= 0} {
+        foreach candidate [lrange $fabric_clock_gate_masters [expr {$index + 1}] end] {
+            replace_cell [get_cells [$inst getName]] ${candidate}_ASAP7_75t_$flavour
+            set slew [worst_slew $loads]
+            if {$slew < [lindex $best 1]} {
+                set best [list ${candidate}_ASAP7_75t_$flavour $slew]
+            }
+            if {$slew <= $fabric_clock_gate_slew_ps} {
+                break
+            }
+        }
+        replace_cell [get_cells [$inst getName]] [lindex $best 0]
+    }
+    if {[lindex $best 1] <= $fabric_clock_gate_slew_ps} {
+        lappend resized [format "%s %s to %s (%.1f to %.1f ps)" [$inst getName] $master [lindex $best 0] \
+            $before [lindex $best 1]]
+        continue
+    }
+
+    # One clock buffer at the centre of the loads
+    set dbu [$block getDbUnitsPerMicron]
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getInst] ne $inst && [$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] - x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    set sum_x [expr [join $xs +]]
+    set sum_y [expr [join $ys +]]
+    set x [expr {double(round(double($sum_x) / [llength $xs])) / $dbu}]
+    set y [expr {double(round(double($sum_y) / [llength $ys])) / $dbu}]
+    insert_buffer -buffer_cell [lindex $fabric_clock_gate_buffers 0] -load_pins $loads -location [list $x $y] \
+        -buffer_name clock_gate_buffer -net_name clock_gate_buffer
+    estimate_parasitics -placement
+    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction==output"]]
+    foreach candidate $fabric_clock_gate_buffers {
+        replace_cell $buffer $candidate
+        set slew [expr {max([worst_slew $loads], [worst_slew [get_pins -of_objects $buffer -filter "direction==input"]])}]
+        if {$slew <= $fabric_clock_gate_slew_ps} {
+            break
+        }
+    }
+    lappend buffered [format "%s %s with %s %s at (%.1f, %.1f) (%.1f to %.1f ps)" [$inst getName] [lindex $best 0] \
+        [get_full_name $buffer] $candidate $x $y $before $slew]
+}
+puts "cts: [llength $buffered] clock gates drive a clock buffer at the centre of their loads"
+foreach line $buffered {
+    puts "cts:   $line"
+}
+puts "cts: [llength $resized] clock gates resized for their gated nets"
+foreach line $resized {
+    puts "cts:   $line"
+}
+
+# ----------------------------------------------------------------------------
 # Electrical and timing repair
 # ----------------------------------------------------------------------------
 
@@ -102,6 +199,7 @@ for {set round 0} {$round < $fabric_port_hold_rounds} {incr round} {
 }
 puts "cts: $port_hold_buffers hold buffers in front of registers fed from input ports, [dict size $port_kept] kept for setup"
 detailed_placement
+strip_hold_bank cts
 check_placement -verbose
 
 # ----------------------------------------------------------------------------

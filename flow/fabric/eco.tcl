@@ -7,6 +7,7 @@ source flow/common/timing_summary.tcl
 source flow/fabric/settings.tcl
 source flow/fabric/detailed_route.tcl
 source flow/fabric/electrical.tcl
+source flow/fabric/strip.tcl
 
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
@@ -133,6 +134,7 @@ detailed_placement
 dict for {name placement} $status {
     [$block findInst $name] setPlacementStatus $placement
 }
+strip_hold_bank $to
 check_placement -verbose
 
 # ----------------------------------------------------------------------------

@@ -30,15 +30,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # Flat synthesis names only the registers, so the bank's logic is found as
 # the cells whose outputs reach nothing but the bank: the fan-in cones of the
 # bank's registers and gates, less every cell that also drives other logic.
-set bank_patterns {
-    {^u_flit_counters\.(g_counter|snapshot|u_snapshot_gate)}
-    {^u_counter_ctrl\.}
-    {^u_apb_regs\.}
-    {^u_apb_reset_sync\.}
-}
 set bank [dict create]
 foreach inst [$block getInsts] {
-    foreach pattern $bank_patterns {
+    foreach pattern $fabric_bank_patterns {
         if {[regexp $pattern [$inst getName]]} {
             dict set bank [$inst getName] $inst
             break

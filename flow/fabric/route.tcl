@@ -7,6 +7,7 @@ source flow/common/timing_summary.tcl
 source flow/fabric/settings.tcl
 source flow/fabric/detailed_route.tcl
 source flow/fabric/electrical.tcl
+source flow/fabric/strip.tcl
 
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
@@ -59,12 +60,14 @@ timing_summary 5_global_route $reports
 global_route -start_incremental
 repair_timing -setup -setup_margin $fabric_setup_margin_ps
 detailed_placement
+strip_hold_bank route_setup
 global_route -end_incremental
 
 estimate_parasitics -global_routing
 global_route -start_incremental
 electrical_repair $reports 5_global_route $fabric_electrical_limit_ps 320.0 route
 detailed_placement
+strip_hold_bank route_electrical
 global_route -end_incremental
 
 estimate_parasitics -global_routing

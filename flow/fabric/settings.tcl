@@ -119,6 +119,18 @@ set fabric_local_fences {
 }
 set fabric_fence_length 40.0
 
+# The counter bank, the counter control and the APB block are fenced into
+# the strip for placement, by these cell name patterns. The fence is
+# dropped for the tree (cts.tcl), and every later legalization puts a bank
+# cell that it pushed over the strip's edge back at least this far inside.
+set fabric_bank_patterns {
+    {^u_flit_counters\.(g_counter|snapshot|u_snapshot_gate)}
+    {^u_counter_ctrl\.}
+    {^u_apb_regs\.}
+    {^u_apb_reset_sync\.}
+}
+set fabric_bank_inset_um 2.0
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -131,6 +143,24 @@ set fabric_clock_wire_layer   M5
 set fabric_clock_cluster_size 24
 set fabric_clock_cluster_span 24.0
 set fabric_clock_slew_ps      60.0
+
+# The tree builder keeps each clock gate as synthesis mapped it. On the
+# routed top an ICGx5 that drove eight leaf buffers spread over 63 um put
+# 70.2 ps on their inputs (fabric run 18), over the tree's limit, and the
+# placement estimate after the tree read those nets 1.04 to 1.34 times
+# faster than extraction did (53.7 ps for 70.2, 46.4 for 62.0). After the
+# tree, each gate therefore takes the first of these masters, in its own
+# threshold flavour, whose worst load reads at most the limit over 1.34 on
+# the placement estimate; no gate is made smaller. The wider gates
+# (ICGx5p33DC to ICGx8DC, 2.592 um) are left out: their M2 shapes fail
+# placement's blocked-layer check under the M3 straps, which stand 2.12 um
+# apart over the top's own cell regions, so that local 6's gates found no
+# site in their fence. A gate that still misses with ICGx5 drives one clock
+# buffer at the centre of its loads instead, the first of the buffers
+# below that meets the same aim.
+set fabric_clock_gate_masters {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+set fabric_clock_gate_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set fabric_clock_gate_slew_ps 44.0
 
 # ----------------------------------------------------------------------------
 # Timing repair and routing
