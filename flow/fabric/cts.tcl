@@ -87,7 +87,7 @@ proc worst_slew {pins} {
 }
 
 set resized {}
-set buffered {}
+set short {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^(ICG[^_]*)_ASAP7_75t_(\w+)$} $master -> size flavour]} {
@@ -113,47 +113,19 @@ foreach inst [$block getInsts] {
         }
         replace_cell [get_cells [$inst getName]] [lindex $best 0]
     }
+    set line [format "%s %s to %s (%.1f to %.1f ps)" [$inst getName] $master [lindex $best 0] $before [lindex $best 1]]
     if {[lindex $best 1] <= $fabric_clock_gate_slew_ps} {
-        lappend resized [format "%s %s to %s (%.1f to %.1f ps)" [$inst getName] $master [lindex $best 0] \
-            $before [lindex $best 1]]
-        continue
+        lappend resized $line
+    } else {
+        lappend short $line
     }
-
-    # One clock buffer at the centre of the loads
-    set dbu [$block getDbUnitsPerMicron]
-    set xs {}
-    set ys {}
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[$iterm getInst] ne $inst && [$iterm isInputSignal]} {
-            lassign [$iterm getAvgXY] - x y
-            lappend xs $x
-            lappend ys $y
-        }
-    }
-    set sum_x [expr [join $xs +]]
-    set sum_y [expr [join $ys +]]
-    set x [expr {double(round(double($sum_x) / [llength $xs])) / $dbu}]
-    set y [expr {double(round(double($sum_y) / [llength $ys])) / $dbu}]
-    insert_buffer -buffer_cell [lindex $fabric_clock_gate_buffers 0] -load_pins $loads -location [list $x $y] \
-        -buffer_name clock_gate_buffer -net_name clock_gate_buffer
-    estimate_parasitics -placement
-    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction==output"]]
-    foreach candidate $fabric_clock_gate_buffers {
-        replace_cell $buffer $candidate
-        set slew [expr {max([worst_slew $loads], [worst_slew [get_pins -of_objects $buffer -filter "direction==input"]])}]
-        if {$slew <= $fabric_clock_gate_slew_ps} {
-            break
-        }
-    }
-    lappend buffered [format "%s %s with %s %s at (%.1f, %.1f) (%.1f to %.1f ps)" [$inst getName] [lindex $best 0] \
-        [get_full_name $buffer] $candidate $x $y $before $slew]
-}
-puts "cts: [llength $buffered] clock gates drive a clock buffer at the centre of their loads"
-foreach line $buffered {
-    puts "cts:   $line"
 }
 puts "cts: [llength $resized] clock gates resized for their gated nets"
 foreach line $resized {
+    puts "cts:   $line"
+}
+puts "cts: [llength $short] clock gates over the aim with the strongest single-width gate"
+foreach line $short {
     puts "cts:   $line"
 }
 

@@ -155,11 +155,12 @@ set fabric_clock_slew_ps      60.0
 # (ICGx5p33DC to ICGx8DC, 2.592 um) are left out: their M2 shapes fail
 # placement's blocked-layer check under the M3 straps, which stand 2.12 um
 # apart over the top's own cell regions, so that local 6's gates found no
-# site in their fence. A gate that still misses with ICGx5 drives one clock
-# buffer at the centre of its loads instead, the first of the buffers
-# below that meets the same aim.
+# site in their fence. A clock buffer after each gate that still missed
+# with ICGx5 (8 gates) made the clock of their registers up to 28 ps
+# later on the placement estimate, and the first pass of the repair on the
+# routed database still left router violations after 50 minutes (fabric
+# run 19, a trial), so those gates are left as they are.
 set fabric_clock_gate_masters {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
-set fabric_clock_gate_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set fabric_clock_gate_slew_ps 44.0
 
 # ----------------------------------------------------------------------------
