@@ -835,7 +835,12 @@ and 05). After the clock tree it overflowed by 226 tracks (fabric run 05),
 along the east edge of the tiles at sites (1,1) and (1,2), because the
 counter bank's placement region kept every clock buffer out of the strip.
 The region is lifted while the tree is built, and global routing then has
-no overflow (fabric run 06).
+no overflow (fabric run 06). Without the region, the tree stage's
+legalization pushed two bank registers over the strip's edge (fabric runs
+17 and 18). Every legalization from the tree on therefore sets a bank cell
+whose centre lies outside the strip back inside it, with the rest locked:
+two cells at the tree stage of fabric run 20, whose final layout has all
+3,356 bank and APB cells in the strip.
 
 9.6 Pin-access band and tile abstract
 -------------------------------------
@@ -1017,6 +1022,7 @@ Top under the fabric virus, first grid (run 12)     1.79          1.99          
 Tile, router workload, VSS pair (tile run 12)       0.483         0.411         0.7
 Top under the fabric virus, after (fabric run 17)   1.60          1.47          1.7
 Top, final layout of fabric run 18                  1.59          1.46          1.7
+Top, final layout of fabric run 20                  1.55          1.48          1.7
 ==================================================  ============  ============  ==============
 
 The tile, every copy and the top are within their shares after the fixes.
@@ -1109,7 +1115,7 @@ Tile skew at port registers (limit 30 ps)      6.7 ps            tile run 06
 Tile clock-pin slew at TT                      30.9 ps           tile run 06
 Tile clock-pin insertion in the views, SS      174 to 258 ps     fabric run 05
 Tile worst slew at a tree pin, SS               45.8 ps           tile run 07 layout
-Top worst slew at a tree pin, SS                70.2 ps           fabric run 18 layout
+Top worst slew at a tree pin, SS                67.9 ps           fabric run 20 layout
 =============================================  ================  ===============================
 
 The constraints set no clock-path transition limit, so the 60 ps is a target
@@ -1117,15 +1123,22 @@ of the tree builder that sign-off's clock check does not read at every pin.
 The project's own check (``make tile-clock-slew fabric-clock-slew``) reads the
 slew at every pin of each tree, buffers, gates and register clock pins, at SS
 and FF in both modes on the final layout, and fails above 60 ps. The tile
-passes. The top fails at 23 of its 9,591 tree pins at SS (fabric run 18), all
-on the gated nets of three clock gates, those of local 4's and local 6's
-egress stages and of one member of the flit counters. The worst, an ICGx5,
-drives eight leaf buffers over 77 um of wire, with 63.8 ps at its output and
-70.2 ps at ``clkbuf_leaf_2__13950_/A``. The trials, and why none was kept,
-are listed with the open items of sign-off and in the run record of fabric
-run 18: a bound on the distance between tree buffers, buffers on the long
-clock wires after the tree or halfway along them, a lower slew aim, and the
-kit's strongest gate, ICGx8DC, before the tree or on the routed database.
+passes. The top fails at 21 of its 9,591 tree pins at SS (fabric run 20;
+23 in fabric run 18), all on the gated nets of the clock gates of local 4's
+and local 6's egress stages. Each is an ICGx5 that drives eight or nine
+leaf buffers spread over 63 to 65 um, and the worst pin reads 67.9 ps
+(``clkbuf_leaf_2__13950_/A``). After the tree, the flow sizes every gate for
+its gated net: a gate whose worst load reads over 44 ps on the placement
+estimate (60 ps over the largest ratio of extraction to estimate seen, 1.34)
+takes the first stronger single-width gate that meets it. That mended the
+third gate of fabric run 18, a counter member's ICGx2 (62.0 ps), now an
+ICGx3. The two egress gates are ICGx5 already. The wider gates (ICGx5p33DC
+to ICGx8DC) fail placement's blocked-layer check under the M3 straps, which
+stand 2.12 um apart over the top's own cell regions, and a clock buffer
+after each gate (fabric run 19) made their registers' clock up to 28 ps
+later and left a layout that the ECO did not close. The trials, and why none
+was kept, are listed with the open items of sign-off and in the run records
+of fabric runs 18 and 19.
 
 11.4 Crossings and exceptions
 -----------------------------

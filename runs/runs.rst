@@ -28,6 +28,8 @@ cnoc_fabric_13_eco            sign-off               +0.5      0.0       +4.4   
 cnoc_fabric_14_grid           ECO (runs 14 to 16)    -29.0     -94.2     -2.0       0         23   n/a
 cnoc_fabric_17_release        sign-off (fail)        -21.9     -21.9     +2.2       0         0    n/a
 cnoc_fabric_18_release        sign-off (pass)        +23.8     0.0       +3.0       0         0    6,550
+cnoc_fabric_19_trial          ECO (fail)             -325.8    -2,764    +3.3       0         4    n/a
+cnoc_fabric_20_release        sign-off (pass)        +46.9     0.0       +3.1       0         0    6,625
 cnoc_tile_02_synthesis        synthesis              n/a       n/a       n/a        n/a       n/a  5,311
 cnoc_tile_03_place            placement              +12.9     0.0       +4.4       0         n/a  6,516
 cnoc_tile_04_cts              clock tree             +25.1     0.0       +12.1      n/a       n/a  7,223
@@ -39,4 +41,5 @@ cnoc_tile_09_pin_band         final                  +24.6     0.0       +10.1  
 cnoc_tile_10_signoff          sign-off (pass)        +32.0     0.0       +7.1       0         0    7,419
 cnoc_tile_12_signoff          sign-off (pass)        +32.0     0.0       +7.1       0         0    7,419
 cnoc_tile_13_signoff          sign-off (pass)        +32.0     0.0       +7.1       0         0    7,419
+cnoc_tile_14_signoff          sign-off (pass)        +32.0     0.0       +7.1       0         0    7,419
 ============================  =====================  ========  ========  =========  ========  ===  ==========
