@@ -106,3 +106,16 @@ Power at the virus, TT (mW)        244.8            245.4
 Bank and APB cells outside strip   2 of 3,356       0 of 3,356
 Tree pins over 60 ps, SS           23 (70.2 ps)     21 (67.9 ps)
 =================================  ===============  ===============
+
+The project's own checks of the ``signoff`` target gave the following
+results. Scan shift through all 37 chains of the top and 4 of the tile, the
+four-state reset checks on RTL and netlists of both levels, the Vt shares
+(4.1% SLVT on the top's final layout, 8.1% on the tile's), the floorplan
+checks of both levels on their placed and final layouts, the tile's clock
+slew (49.8 ps) and flat timing passed. Flat timing read +26.2 ps setup at
+func SS and +4.6 ps hold at FF, with shift at +223.5 and +4.6 ps. The drop
+of every tile copy under its own replay of the virus was 0.366 to 0.425% on
+VDD and 0.334 to 0.343% on VSS, within the tile's 0.7%. The top's clock-tree
+slew check failed at 21 of 9,591 pins at SS in both modes (worst 67.9 ps),
+and it stays listed in ``signoff/pending``; so the ``signoff`` target ended
+with an error, after both whole runs had passed.

@@ -34,7 +34,7 @@ records are in [runs/](runs/runs.rst), and excerpts of the timing reports in
 | Flat timing across both levels, SS and FF, both modes | setup and hold >= 0 | | +26.2 ps setup at func SS, +4.6 ps hold at FF (fabric run 20, own check) |
 | Placed instances | about 345,000 in all | 41,149 per copy (tile run 14) | 46,148 of the top; 375,340 with the eight copies (fabric run 20) |
 | SLVT share of instances | <= 32% | 8.1% on the final layout (tile run 14) | 4.1% on the final layout (fabric run 20) |
-| Static IR drop per rail at virus power | tile 0.7%, top 1.7% | 0.483% VDD, 0.412% VSS (tile run 14); each copy on its own virus replay 0.366 to 0.425% VDD, 0.334 to 0.343% VSS (tile run 13) | 1.55% VDD, 1.48% VSS (fabric run 20); 1.59% and 1.46% in fabric run 18, 1.79% and 1.99% in fabric run 12, 6.29% and 6.12% in fabric run 08 |
+| Static IR drop per rail at virus power | tile 0.7%, top 1.7% | 0.483% VDD, 0.412% VSS (tile run 14); each copy on its own virus replay 0.366 to 0.425% VDD, 0.334 to 0.343% VSS (tile run 14) | 1.55% VDD, 1.48% VSS (fabric run 20); 1.59% and 1.46% in fabric run 18, 1.79% and 1.99% in fabric run 12, 6.29% and 6.12% in fabric run 08 |
 | Router bandwidth | >= 855 Gb/s | 864.0 Gb/s (router bench `peak`, tile run 14) | |
 | Congestion reaction | <= 6 cycles | 2 cycles (router bench `sideband`, tile run 14) | |
 | Hop latency, zero load | <= 6 cycles | | 6 cycles (fabric bench, fabric run 20) |
@@ -83,7 +83,12 @@ Open, listed in [signoff/pending](signoff/pending):
   fail placement's blocked-layer check under the top's M3 straps), sizing
   to the strongest single-width gate, and a clock buffer after each gate.
 
-This own check fails, so the `signoff` target as a whole ends with an error
+Every other own check of the `signoff` target passed on those layouts:
+scan shift through every chain, the four-state reset checks on RTL and
+netlists, flat timing (+26.2 ps setup at func SS, +4.6 ps hold at FF), the
+drop of each tile copy under its own replay of the virus, the Vt shares,
+both levels' floorplan checks and the tile's clock slew. The top's
+clock-tree slew fails, so the `signoff` target as a whole ends with an error
 although both `signoff run`s pass. A weakness that fabric run 19 showed also
 stays open: the ECO stage stops when extraction refuses a pass whose
 routing left shorts, where it could hand them to its next pass.
