@@ -78,8 +78,9 @@ lane tile_function tile_function
 lane fabric_function fabric_function
 lane simulator_benches simulator_benches
 
-# Tile flow at full size, through detailed routing; its checks run beside
-# the fabric flow
+# Tile flow at full size, through detailed routing; its checks, and the
+# bad-input cases that need only the tile or no layout, run beside the
+# fabric flow
 step "tile flow" make tile-final tile-abstract
 tile_checks() {
   step "tile route gate" make tile-route-gate
@@ -87,33 +88,37 @@ tile_checks() {
   step "tile pin band and abstract" make tile-check-band tile-check-abstract
   step "tile early" signoff run signoff/cnoc_tile.toml --early build/cnoc_tile/3_place.def --out "$out/tile_early"
   step "tile equivalence" make tile-equiv
+  step "tile check cases" make tile-check-cases tile-check-abstract-case route-gate-case tile-equiv-case \
+    tile-ir-copies-case tile-clock-slew-case timing-excerpts-case
 }
 lane tile_checks tile_checks
 
-# Fabric flow at full size, through detailed routing; its checks run side
-# by side after it
+# Fabric flow at full size, through detailed routing. The checks of the
+# placed layout run beside the rest of the flow, and those of the final
+# layout side by side after it.
+step "fabric placement" make fabric-place
+fabric_placed_checks() {
+  step "fabric early" signoff run signoff/cnoc_fabric.toml --early build/cnoc_fabric/3_place.def --out "$out/fabric_early"
+  step "fabric check cases" make fabric-check-cases
+}
+lane fabric_placed_checks fabric_placed_checks
 step "fabric flow" make fabric-final
 fabric_checks() {
   step "fabric route gate" make fabric-route-gate
   step "fabric floorplan targets" make fabric-check-floorplan fabric-vt-share fabric-bumps
-  step "fabric early" signoff run signoff/cnoc_fabric.toml --early build/cnoc_fabric/3_place.def --out "$out/fabric_early"
 }
 fabric_equivalence() {
   step "fabric equivalence" make fabric-equiv
 }
-# A miss of flat timing passes only while signoff/pending lists it
+# A miss of flat timing passes only while signoff/pending lists it; the
+# check's bad-input case follows it
 fabric_flat_timing() {
   step "fabric flat timing" bash -c 'make fabric-flat-timing || { grep -q "^fabric_flat_timing " signoff/pending && echo "fabric flat timing: listed miss in signoff/pending"; }'
-}
-# Own checks shown failing on their bad inputs
-own_check_cases() {
-  step "own check cases" make tile-check-cases tile-check-abstract-case fabric-check-cases route-gate-case \
-    tile-equiv-case fabric-flat-timing-case tile-ir-copies-case tile-clock-slew-case timing-excerpts-case
+  step "fabric flat timing case" make fabric-flat-timing-case
 }
 lane fabric_checks fabric_checks
 lane fabric_equivalence fabric_equivalence
 lane fabric_flat_timing fabric_flat_timing
-lane own_check_cases own_check_cases
 
 # Every lane, collected at the end
 collect
