@@ -129,61 +129,6 @@ foreach line $short {
     puts "cts:   $line"
 }
 
-# Input pins on the net that a cell drives
-proc driven_pins {inst} {
-    set pins {}
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-            continue
-        }
-        foreach load [[$iterm getNet] getITerms] {
-            if {[$load isInputSignal]} {
-                lappend pins [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
-            }
-        }
-    }
-    return $pins
-}
-
-# A gate that stays over the aim draws the buffers that it drives towards
-# itself, by the share of the way that gives the lowest worst slew on its
-# own net and on the nets of those buffers
-foreach line $short {
-    set inst [$block findInst [lindex $line 0]]
-    set buffers {}
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[$iterm getInst] ne $inst && [$iterm isInputSignal]} {
-            set buffer [$iterm getInst]
-            if {[$buffer findITerm Y] ne "NULL"} {
-                lappend buffers [list $buffer {*}[$buffer getLocation]]
-            }
-        }
-    }
-    lassign [$inst getLocation] gx gy
-    set best {}
-    foreach share $fabric_clock_gate_draw_shares {
-        foreach entry $buffers {
-            lassign $entry buffer bx by
-            $buffer setLocation [expr {round($bx + $share * ($gx - $bx))}] [expr {round($by + $share * ($gy - $by))}]
-        }
-        estimate_parasitics -placement
-        set slew [worst_slew [gate_load_pins $inst]]
-        foreach entry $buffers {
-            set slew [expr {max($slew, [worst_slew [driven_pins [lindex $entry 0]]])}]
-        }
-        puts [format "cts:   %s share %.2f worst %.1f ps" [$inst getName] $share $slew]
-        if {$best eq "" || $slew < [lindex $best 1]} {
-            set best [list $share $slew]
-        }
-    }
-    set share [lindex $best 0]
-    foreach entry $buffers {
-        lassign $entry buffer bx by
-        $buffer setLocation [expr {round($bx + $share * ($gx - $bx))}] [expr {round($by + $share * ($gy - $by))}]
-    }
-    puts [format "cts: buffers of %s drawn %.2f of the way to it (%.1f ps)" [$inst getName] $share [lindex $best 1]]
-}
-
 # ----------------------------------------------------------------------------
 # Electrical and timing repair
 # ----------------------------------------------------------------------------

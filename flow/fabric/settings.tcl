@@ -163,17 +163,6 @@ set fabric_clock_slew_ps      60.0
 set fabric_clock_gate_masters {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
 set fabric_clock_gate_slew_ps 44.0
 
-# A gate still over the aim with ICGx5 draws the clock buffers that it
-# drives towards itself, by the first of these shares of the way that gives
-# the lowest worst slew on the placement estimate, over its own net and the
-# nets of those buffers. Its own net is then shorter, and the netlist stays
-# as it is. A copy of each such gate, which shares its loads, read 56.5 ps
-# at worst on the routed top, but the equivalence proof then found no
-# partner for the copies' latches within its budget, in replace and settled
-# mode alike and with copied gates allowed, also for the copies that the
-# tree builder makes itself.
-set fabric_clock_gate_draw_shares {0.0 0.15 0.3 0.45 0.6 0.75}
-
 # ----------------------------------------------------------------------------
 # Timing repair and routing
 # ----------------------------------------------------------------------------
