@@ -180,8 +180,21 @@ write_def $results/$to.def
 # Repaired timing
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $kit_dir/$fabric_rc_rules
-write_spef $results/$to.spef
+# Extraction refuses a layout with shorts (RCX-0577). A pass whose routing
+# left them hands them to the next pass, whose detailed route goes on from
+# these wires, and times this one with the parasitics of the pass before:
+# in fabric run 19 the first pass left 8 shorts after 97 minutes, and the
+# refusal ended the flow. The pass is then not closed.
+if {[catch {extract_parasitics -ext_model_file $kit_dir/$fabric_rc_rules} message]} {
+    if {$router_violations == 0} {
+        error $message
+    }
+    puts "eco: extraction refused the pass with $router_violations router violations ($message);\
+          it is timed with the parasitics of $from, and the next pass takes the violations over"
+    file copy -force $results/$from.spef $results/$to.spef
+} else {
+    write_spef $results/$to.spef
+}
 foreach corner {SS FF} {
     read_spef -corner $corner $results/$to.spef
 }
