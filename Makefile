@@ -78,6 +78,20 @@ route-gate-case:
 	! tclsh scripts/route_gate.tcl bad tests/cases/route_gate_bad > $(BUILD)/route_gate_case.log 2>&1
 	grep -q '^route_gate: FAIL: bad has 3 unlisted misses' $(BUILD)/route_gate_case.log
 
+# The top's gate on global-route congestion: true overflow in a channel and
+# an unread line fail, edges over a tile's edge alone pass
+.PHONY: congestion-gate-case
+CONGESTION_CASES := tests/cases/congestion_gate
+congestion-gate-case:
+	@mkdir -p $(BUILD)
+	@! tclsh scripts/congestion_gate.tcl $(CONGESTION_CASES)/over.rpt > $(BUILD)/congestion_gate_case.log 2>&1
+	@grep -q '^congestion_gate: FAIL: 1 channel edges over their tracks' $(BUILD)/congestion_gate_case.log
+	@! tclsh scripts/congestion_gate.tcl $(CONGESTION_CASES)/garbled.rpt >> $(BUILD)/congestion_gate_case.log 2>&1
+	@grep -q '^congestion_gate: FAIL: .*1 markers, but 0 capacity lines' $(BUILD)/congestion_gate_case.log
+	@tclsh scripts/congestion_gate.tcl $(CONGESTION_CASES)/pins_only.rpt >> $(BUILD)/congestion_gate_case.log 2>&1
+	@grep '^congestion_gate: FAIL' $(BUILD)/congestion_gate_case.log
+	@echo "congestion-gate-case: the gate rejected channel overflow and an unread line, and passed edges over a tile's edge"
+
 # Worst-path excerpts of the whole sign-off runs and the flat timing run
 EXCERPT_RUNS ?= $(BUILD)/signoff/cnoc_tile $(BUILD)/signoff/cnoc_fabric
 EXCERPT_FLAT ?= $(BUILD)/fabric_checks/flat_timing

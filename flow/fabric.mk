@@ -160,7 +160,7 @@ fabric-cts: $(FABRIC_DIR)/4_cts.odb
 
 FABRIC_ROUTE_INPUTS := $(FABRIC_DIR)/4_cts.def $(FABRIC_SDC) $(FABRIC_VIEWS) $(FABRIC_SETTINGS) flow/fabric/route.tcl \
                        flow/fabric/detailed_route.tcl flow/fabric/electrical.tcl flow/fabric/strip.tcl \
-                       flow/fabric/area_report.tcl
+                       flow/fabric/area_report.tcl scripts/congestion_gate.tcl
 
 $(FABRIC_DIR)/5_route.stamp: $(FABRIC_DIR)/4_cts.odb fabric-stamp-check
 	$(call FABRIC_STAMP,$@,$(FABRIC_ROUTE_INPUTS),)

@@ -88,8 +88,8 @@ tile_checks() {
   step "tile pin band and abstract" make tile-check-band tile-check-abstract
   step "tile early" signoff run signoff/cnoc_tile.toml --early build/cnoc_tile/3_place.def --out "$out/tile_early"
   step "tile equivalence" make tile-equiv
-  step "tile check cases" make tile-check-cases tile-check-abstract-case route-gate-case tile-equiv-case \
-    tile-ir-copies-case tile-clock-slew-case timing-excerpts-case
+  step "tile check cases" make tile-check-cases tile-check-abstract-case route-gate-case congestion-gate-case \
+    tile-equiv-case tile-ir-copies-case tile-clock-slew-case timing-excerpts-case
 }
 lane tile_checks tile_checks
 

@@ -68,6 +68,10 @@ global_route -start_incremental
 electrical_repair $reports 5_global_route $fabric_electrical_limit_ps 320.0 route
 detailed_placement
 strip_hold_bank route_electrical
+# The router rewrites its congestion report at each call that leaves an
+# edge over, and writes none otherwise, so the last call's report is the
+# only one left for the gate below
+file delete -force $reports/5_global_route_congestion.rpt
 global_route -end_incremental
 
 estimate_parasitics -global_routing
@@ -89,6 +93,26 @@ set hold_worst [expr {min([worst_slack -min -corner SS], [worst_slack -min -corn
 if {$setup_ss < $setup_gate || $hold_worst < -$fabric_route_hold_floor_ps} {
     error [format "route: global route misses timing (setup %.1f ps at SS, hold %.1f ps), detailed route not started" \
         $setup_ss $hold_worst]
+}
+
+# Nor does it start where the last global route leaves a channel edge with
+# more wires than tracks. In fabric run 22 four such edges at the mouth of
+# the channel between tiles 5 and 6 (19 to 37 tracks, one wire over each)
+# went on to detailed routing, which laid tile 5's local-port outputs round
+# the tile (-199.2 ps at SS from +19.8 ps on global routes), and the first
+# ECO pass still left router violations after 43 minutes; fabric runs 20 and
+# 21 left no edge over. Edges with no capacity in the columns over a tile's
+# edge, where a pin is reached through the pin-access band, do not count.
+source scripts/congestion_gate.tcl
+set congestion $reports/5_global_route_congestion.rpt
+set channel_edges {}
+if {[file exists $congestion]} {
+    lassign [congestion_counts $congestion] pin_edges channel_edges
+    puts "route: last global route leaves $pin_edges pin-column edges and [llength $channel_edges] channel edges over their tracks"
+}
+if {[llength $channel_edges] > 0} {
+    error "route: global route leaves [llength $channel_edges] channel edges over their tracks\
+           ([join $channel_edges {; }]), detailed route not started"
 }
 
 # ----------------------------------------------------------------------------
