@@ -1136,9 +1136,15 @@ ICGx3. The two egress gates are ICGx5 already. The wider gates (ICGx5p33DC
 to ICGx8DC) fail placement's blocked-layer check under the M3 straps, which
 stand 2.12 um apart over the top's own cell regions, and a clock buffer
 after each gate (fabric run 19) made their registers' clock up to 28 ps
-later and left a layout that the ECO did not close. The trials, and why none
-was kept, are listed with the open items of sign-off and in the run records
-of fabric runs 18 and 19.
+later and left a layout that the ECO did not close. A copy of each gate
+still over the aim, sharing its loads (fabric run 21), read 56.5 ps at
+worst on the routed top, but the project's equivalence proof then gave no
+answer, since it found no partner for the copies' latches. Drawing each
+such gate's leaf buffers towards it (fabric run 22) brought the eight gates
+to 33.0 to 39.6 ps on the placement estimate with the netlist unchanged,
+but detailed routing laid tile 5's local-port outputs round the tile and
+the ECO did not close. The trials, and why none was kept, are listed with
+the open items of sign-off and in the run records of fabric runs 18 to 22.
 
 11.4 Crossings and exceptions
 -----------------------------

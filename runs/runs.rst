@@ -30,6 +30,8 @@ cnoc_fabric_17_release        sign-off (fail)        -21.9     -21.9     +2.2   
 cnoc_fabric_18_release        sign-off (pass)        +23.8     0.0       +3.0       0         0    6,550
 cnoc_fabric_19_trial          ECO (fail)             -325.8    -2,764    +3.3       0         4    n/a
 cnoc_fabric_20_release        sign-off (pass)        +46.9     0.0       +3.1       0         0    6,625
+cnoc_fabric_21_trial          final (trial)          +17.8     0.0       +3.4       0         0    n/a
+cnoc_fabric_22_trial          ECO (stopped)          -199.2    -2,084    +5.5       14        5    n/a
 cnoc_tile_02_synthesis        synthesis              n/a       n/a       n/a        n/a       n/a  5,311
 cnoc_tile_03_place            placement              +12.9     0.0       +4.4       0         n/a  6,516
 cnoc_tile_04_cts              clock tree             +25.1     0.0       +12.1      n/a       n/a  7,223

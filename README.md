@@ -57,10 +57,20 @@ Both levels are signed off, and release 1.0 is the design of commit
 `../shared` beside it, gave `SIGNOFF PASS cnoc_tile: 27 passed` (tile run 14)
 and `SIGNOFF PASS cnoc_fabric: 29 passed` (fabric run 20), each as one whole
 `signoff run` with the lock compared. The record is
-[runs/cnoc_fabric_20_release.rst](runs/cnoc_fabric_20_release.rst). Later
-commits change only records, documents and the pending list. Earlier
+[runs/cnoc_fabric_20_release.rst](runs/cnoc_fabric_20_release.rst). Earlier
 versions of this README named commit `caf3f1e` as release 1.0, before both
-levels passed.
+levels passed. Later commits change records, documents, the pending list
+and the CI lanes, and two of the top's flow scripts. The ECO stage hands
+router violations that extraction refuses to its next pass (commit
+`aadff8c`), and the route stage does not start detailed routing where the
+last global route leaves a channel edge with more wires than tracks
+(commit `55c8472`). Release 1.0's layout takes neither path: each of its
+ECO passes left no violation, and its global route left no edge over. The
+route and ECO stages of commit `55c8472`, run again from fabric run 20's
+tree stage, wrote the same routed and repaired layouts and parasitics, byte
+for byte. No run has yet met either new path. Two trials of the top's
+clock gates (fabric runs 21 and 22) were made after the release and taken
+out again, and the flow is otherwise that of `a1296d0`.
 
 Since fabric run 18, every legalization from the clock tree on puts a bank
 cell that it pushed over the strip's edge back inside, and every clock gate
@@ -81,7 +91,13 @@ Open, listed in [signoff/pending](signoff/pending):
   lower slew aim, buffers halfway along the long branches, the kit's
   strongest gate before the tree or on the routed database (the wider gates
   fail placement's blocked-layer check under the top's M3 straps), sizing
-  to the strongest single-width gate, and a clock buffer after each gate.
+  to the strongest single-width gate, a clock buffer after each gate, a
+  copy of each gate that shares its loads (fabric run 21: 56.5 ps at worst,
+  but the equivalence proof found no partner for the copies' latches and
+  gave no answer), and the gate's leaf buffers drawn towards it (fabric run
+  22: 33.0 to 39.6 ps on the placement estimate, but detailed routing laid
+  tile 5's local-port outputs round the tile, -199.2 ps, and the ECO did not
+  close).
 
 Every other own check of the `signoff` target passed on those layouts:
 scan shift through every chain, the four-state reset checks on RTL and
@@ -89,9 +105,13 @@ netlists, flat timing (+26.2 ps setup at func SS, +4.6 ps hold at FF), the
 drop of each tile copy under its own replay of the virus, the Vt shares,
 both levels' floorplan checks and the tile's clock slew. The top's
 clock-tree slew fails, so the `signoff` target as a whole ends with an error
-although both `signoff run`s pass. A weakness that fabric run 19 showed also
-stays open: the ECO stage stops when extraction refuses a pass whose
-routing left shorts, where it could hand them to its next pass.
+although both `signoff run`s pass. A weakness of the flow that fabric runs
+19 and 22 showed stays open: detailed routing can lay tile 5's local-port
+outputs round the tile (up to 230 um for a 30 um hop), which neither the
+route stage nor the ECO mends. In fabric run 22 it started from a global
+route that left four channel edges over their tracks at the mouth of the
+channel between tiles 5 and 6. Such a run now stops before detailed
+routing, but nothing yet frees that mouth.
 
 Six mutants survive, with reasons in the run records. Tile mutant 23 and
 fabric mutants 0, 12, 27 and 109 act only on traffic that the routing rules
@@ -121,16 +141,17 @@ committed.
 | `make own-checks` | scan shift through every chain and the four-state reset check |
 | `make model` | the Murphi models of the link protocol (outside CI) |
 
-`make ci` runs in lanes. The function checks of each level and the
-simulator benches start beside the flows, the tile's checks run beside the
-fabric flow, and the fabric's route gate, floorplan checks, early sign-off
-checks, equivalence, flat timing and the own checks' bad inputs run side by
-side once the fabric flow is done, so that the two flows alone set its
-time. On this machine, beside a fabric flow, the tile's function checks
-took 159 s and the fabric's 771 s. The last CI run on record, of commit
-`1a28062` with the checks one after another, passed in 3,310 s. The lanes
-were tried with stand-in commands (all 16 steps counted, a failing step
-reported as failed); no whole CI run of the lanes was made in this session,
-so the aim of about 30 minutes is not yet shown. Known misses of the
+`make ci` runs in lanes. The function checks of each level and the simulator
+benches start beside the flows. The tile's checks and the bad-input cases
+that need only the tile or no layout run beside the fabric flow, and the
+fabric's early sign-off checks and floorplan case run beside the rest of its
+flow once it is placed. Only the fabric's route gate, floorplan targets,
+equivalence and flat timing (with its case) follow the fabric flow. A whole
+CI run of commit `271f86a`, in a clean clone with an empty home, passed all
+19 steps in 2,629 s: the tile flow took 222 s, the fabric's synthesis and
+placement 150 s, the rest of the fabric flow 2,129 s, and what followed it
+128 s. The fabric flow, whose ECO closes in its third pass, sets that time,
+so the aim of about 30 minutes is not met. The landing CI of commit
+`99c6f69`, the first with lanes, passed in 3,015 s. Known misses of the
 project's own checks are listed with their figures in
 [signoff/pending](signoff/pending).
