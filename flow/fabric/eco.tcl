@@ -180,10 +180,10 @@ write_def $results/$to.def
 # Repaired timing
 # ----------------------------------------------------------------------------
 
-# Extraction refuses a layout with shorts (RCX-0577). A pass whose routing
-# left them hands them to the next pass, whose detailed route goes on from
-# these wires, and times this one with the parasitics of the pass before:
-# in fabric run 19 the first pass left 8 shorts after 97 minutes, and the
+# Extraction refuses a layout with shorts. A pass whose routing left them
+# hands them to the next pass, whose detailed route goes on from these
+# wires, and times this one with the parasitics of the pass before: in
+# fabric run 19 the first pass left 8 shorts after 97 minutes, and the
 # refusal ended the flow. The pass is then not closed.
 if {[catch {extract_parasitics -ext_model_file $kit_dir/$fabric_rc_rules} message]} {
     if {$router_violations == 0} {
