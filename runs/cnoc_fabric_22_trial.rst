@@ -76,7 +76,7 @@ The drawing of leaf buffers was taken out again (commit ``271f86a``), so
 that the flow is again that of release 1.0, whose layout (fabric run 20)
 stays signed off. The fix itself met its aim on the placement estimate; the
 run was lost to the detailed router's detours round tile 5 (fabric run 19
-ended on the same detours). Since commit ``55c8472`` the route stage does
+ended on the same detours). Since commit ``a9bcc51`` the route stage does
 not start detailed routing where the last global route leaves a channel edge
 over its tracks, so such a run now stops within minutes. A weakness of the
 flow stays open: no step yet frees the mouth of the channel between tiles 5

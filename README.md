@@ -62,11 +62,11 @@ versions of this README named commit `caf3f1e` as release 1.0, before both
 levels passed. Later commits change records, documents, the pending list
 and the CI lanes, and two of the top's flow scripts. The ECO stage hands
 router violations that extraction refuses to its next pass (commit
-`aadff8c`), and the route stage does not start detailed routing where the
+`a45d4a8`), and the route stage does not start detailed routing where the
 last global route leaves a channel edge with more wires than tracks
-(commit `55c8472`). Release 1.0's layout takes neither path: each of its
+(commit `a9bcc51`). Release 1.0's layout takes neither path: each of its
 ECO passes left no violation, and its global route left no edge over. The
-route and ECO stages of commit `55c8472`, run again from fabric run 20's
+route and ECO stages of commit `a9bcc51`, run again from fabric run 20's
 tree stage, wrote the same routed and repaired layouts and parasitics, byte
 for byte. No run has yet met either new path. Two trials of the top's
 clock gates (fabric runs 21 and 22) were made after the release and taken
