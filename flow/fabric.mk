@@ -142,7 +142,7 @@ FABRIC_VIEWS      := flow/fabric/views.tcl flow/common/kit.tcl flow/common/kit_c
                      flow/common/timing_summary.tcl $(FABRIC_TILE_LEF) \
                      $(BUILD)/cnoc_tile/abstract/cnoc_tile_SS.lib $(BUILD)/cnoc_tile/abstract/cnoc_tile_FF.lib
 FABRIC_CTS_INPUTS := $(FABRIC_DIR)/3_place.def $(FABRIC_SDC) $(FABRIC_VIEWS) $(FABRIC_SETTINGS) flow/fabric/cts.tcl \
-                     flow/fabric/strip.tcl flow/fabric/area_report.tcl
+                     flow/fabric/strip.tcl flow/fabric/area_report.tcl flow/fabric/hold_zone.tcl
 
 $(FABRIC_DIR)/4_cts.stamp: $(FABRIC_DIR)/3_place.odb fabric-stamp-check
 	$(call FABRIC_STAMP,$@,$(FABRIC_CTS_INPUTS),)
@@ -178,7 +178,7 @@ fabric-route: $(FABRIC_DIR)/5_route.odb
 
 FABRIC_ECO_INPUTS := $(FABRIC_DIR)/5_route.def $(FABRIC_SDC) $(FABRIC_VIEWS) $(FABRIC_SETTINGS) flow/fabric/eco.tcl \
                      flow/fabric/detailed_route.tcl flow/fabric/electrical.tcl flow/fabric/strip.tcl \
-                     flow/fabric/area_report.tcl
+                     flow/fabric/area_report.tcl flow/fabric/hold_zone.tcl
 
 $(FABRIC_DIR)/5_eco.stamp: $(FABRIC_DIR)/5_route.odb fabric-stamp-check
 	$(call FABRIC_STAMP,$@,$(FABRIC_ECO_INPUTS),)

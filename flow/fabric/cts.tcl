@@ -6,6 +6,7 @@ source flow/fabric/views.tcl
 source flow/common/timing_summary.tcl
 source flow/fabric/settings.tcl
 source flow/fabric/strip.tcl
+source flow/fabric/hold_zone.tcl
 
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
@@ -170,6 +171,7 @@ for {set round 0} {$round < $fabric_port_hold_rounds} {incr round} {
     estimate_parasitics -placement
 }
 puts "cts: $port_hold_buffers hold buffers in front of registers fed from input ports, [dict size $port_kept] kept for setup"
+hold_zone_place cts
 detailed_placement
 strip_hold_bank cts
 check_placement -verbose

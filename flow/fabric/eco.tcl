@@ -8,6 +8,7 @@ source flow/fabric/settings.tcl
 source flow/fabric/detailed_route.tcl
 source flow/fabric/electrical.tcl
 source flow/fabric/strip.tcl
+source flow/fabric/hold_zone.tcl
 
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
@@ -107,7 +108,23 @@ for {set round 0} {$round < $port_hold_rounds} {incr round} {
             dict set port_kept $name 1
             continue
         }
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $endpoint -buffer_name eco_hold -net_name eco_hold
+        set buffer [$block findInst [get_full_name \
+            [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $endpoint -buffer_name eco_hold -net_name eco_hold]]]
+        # Beside the hold buffer that drives it and in its fence or none, so
+        # that a chain set down in a zone (hold_zone.tcl) grows there rather
+        # than in its register's fence
+        foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+            set driver [$iterm getInst]
+            if {[$iterm isOutputSignal] && [regexp $fabric_hold_buffer_pattern [$driver getName]]} {
+                if {[$buffer getGroup] ne "NULL"} {
+                    [$buffer getGroup] removeInst $buffer
+                }
+                if {[$driver getGroup] ne "NULL"} {
+                    [$driver getGroup] addInst $buffer
+                }
+                $buffer setLocation {*}[$driver getLocation]
+            }
+        }
         incr inserted
     }
     incr port_hold_buffers $inserted

@@ -174,6 +174,15 @@ set fabric_port_setup_guard_ps  40.0
 set fabric_port_hold_rounds     4
 set fabric_top_layer            M7
 
+# Zone of the hold buffers on a local port's inputs (hold_zone.tcl), by
+# local port, in um: local 6's is the top 15 um of the east margin beside
+# router 6, below the strip, 0.6 um in from the tile and the outline
+set fabric_hold_zones [dict create 6 [list \
+    [expr {[lindex [dict get $fabric_sites 6] 4] + $fabric_tile_width + 0.6}] \
+    [expr {[lindex [dict get $fabric_sites 6] 5] + $fabric_tile_height - 15.5}] \
+    [expr {[lindex $fabric_die 2] - 0.6}] \
+    [expr {[lindex [dict get $fabric_sites 6] 5] + $fabric_tile_height - 0.5}]]]
+
 # Electrical repair runs once, on the placement estimate after the tree,
 # with margins for the detours that global routing adds round the tiles.
 # Detailed routing starts where setup misses by less than the gate share of
