@@ -52,6 +52,60 @@ clock_tree_synthesis \
     -apply_ndr none
 
 # ----------------------------------------------------------------------------
+# Clock buffers of fenced gates
+# ----------------------------------------------------------------------------
+
+# The tree builder keeps its buffers out of every region, so a clock gate
+# that stands in a local port's fence drives buffers outside the fence's
+# edges, and its gated net runs out of the fence and back: local 6's egress
+# gate at (340.1, 249.2) um drove eight leaf buffers at x = 325 um and one
+# at 356 um, both edges of the fence, and local 4's drove buffers 40 um
+# apart (fabric run 23). Each buffer that such a gate drives joins the
+# gate's fence and is set at the centre of its own sinks, kept 1 um inside
+# the fence, before the legalization that follows the repairs.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set fenced_buffers 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || [$gate getGroup] eq "NULL"} {
+        continue
+    }
+    set group [$gate getGroup]
+    set fence [lindex [[$group getRegion] getBoundaries] 0]
+    set inset [expr {round(1.0 * $dbu)}]
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        set buffer [$iterm getInst]
+        if {$buffer eq $gate || ![$iterm isInputSignal] || [$buffer getGroup] ne "NULL"} {
+            continue
+        }
+        set output [$buffer findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set sx 0
+        set sy 0
+        set sinks 0
+        foreach sink [[$output getNet] getITerms] {
+            if {[$sink isInputSignal]} {
+                set box [[$sink getInst] getBBox]
+                incr sx [expr {([$box xMin] + [$box xMax]) / 2}]
+                incr sy [expr {([$box yMin] + [$box yMax]) / 2}]
+                incr sinks
+            }
+        }
+        if {!$sinks} {
+            continue
+        }
+        set x [expr {min(max($sx / $sinks, [$fence xMin] + $inset), [$fence xMax] - $inset)}]
+        set y [expr {min(max($sy / $sinks, [$fence yMin] + $inset), [$fence yMax] - $inset)}]
+        $group addInst $buffer
+        $buffer setLocation $x $y
+        incr fenced_buffers
+    }
+}
+puts "cts: $fenced_buffers clock buffers of fenced gates set in their gates' fences"
+
+# ----------------------------------------------------------------------------
 # Port budgets after the tree
 # ----------------------------------------------------------------------------
 
