@@ -842,6 +842,22 @@ whose centre lies outside the strip back inside it, with the rest locked:
 two cells at the tree stage of fabric run 20, whose final layout has all
 3,356 bank and APB cells in the strip.
 
+Every local input is timed for hold from the mean clock arrival with no
+delay outside the top, so the tree stage puts a chain of up to five BUFx2
+between most input ports and their registers. A buffer in front of a
+register joins the register's fence, and local 6's fence held 854 of them,
+which its legalization packed into the fence's corner nearest the ports: 413
+hold buffers in 17 x 20 um at router 6's north-east corner, where the
+detailed router left its last violations in fabric runs 15, 16 and 19, and
+in a rerun of fabric run 20's first ECO pass for most of its 17 minutes. The
+chains on local 6's inputs therefore leave the fence after the tree and
+stand in the top 15 um of the east margin beside router 6, which held 2% of
+cells, one input's chain to a row; a hold buffer that the ECO adds stands
+beside the hold buffer that drives it. From the same placement, fabric run
+23 (release 1.1) took 924 s from the tree to GDS against 2,164 s, and its
+ECO closed in the second of its passes (213 and 52 s) instead of the third
+(1,056, 60 and 253 s).
+
 9.6 Pin-access band and tile abstract
 -------------------------------------
 
@@ -1023,6 +1039,7 @@ Tile, router workload, VSS pair (tile run 12)       0.483         0.411         
 Top under the fabric virus, after (fabric run 17)   1.60          1.47          1.7
 Top, final layout of fabric run 18                  1.59          1.46          1.7
 Top, final layout of fabric run 20                  1.55          1.48          1.7
+Top, final layout of fabric run 23                  1.56          1.41          1.7
 ==================================================  ============  ============  ==============
 
 The tile, every copy and the top are within their shares after the fixes.
@@ -1115,7 +1132,7 @@ Tile skew at port registers (limit 30 ps)      6.7 ps            tile run 06
 Tile clock-pin slew at TT                      30.9 ps           tile run 06
 Tile clock-pin insertion in the views, SS      174 to 258 ps     fabric run 05
 Tile worst slew at a tree pin, SS               45.8 ps           tile run 07 layout
-Top worst slew at a tree pin, SS                67.9 ps           fabric run 20 layout
+Top worst slew at a tree pin, SS                70.6 ps           fabric run 23 layout
 =============================================  ================  ===============================
 
 The constraints set no clock-path transition limit, so the 60 ps is a target
@@ -1123,11 +1140,13 @@ of the tree builder that sign-off's clock check does not read at every pin.
 The project's own check (``make tile-clock-slew fabric-clock-slew``) reads the
 slew at every pin of each tree, buffers, gates and register clock pins, at SS
 and FF in both modes on the final layout, and fails above 60 ps. The tile
-passes. The top fails at 21 of its 9,591 tree pins at SS (fabric run 20;
-23 in fabric run 18), all on the gated nets of the clock gates of local 4's
-and local 6's egress stages. Each is an ICGx5 that drives eight or nine
-leaf buffers spread over 63 to 65 um, and the worst pin reads 67.9 ps
-(``clkbuf_leaf_2__13950_/A``). After the tree, the flow sizes every gate for
+passes. The top fails at 18 of its 9,591 tree pins at SS (fabric run 23;
+21 in fabric run 20 and 23 in fabric run 18), all on the gated nets of the
+clock gates of local 4's and local 6's egress stages, and the worst pin
+reads 70.6 ps (``clkbuf_leaf_2__13950_/A``). Each is an ICGx5 that stands
+in its local port's fence and drives eight or nine leaf buffers, which the
+tree builder keeps out of every region: they stand at the fence's edges,
+spread over 63 to 65 um in fabric run 20. After the tree, the flow sizes every gate for
 its gated net: a gate whose worst load reads over 44 ps on the placement
 estimate (60 ps over the largest ratio of extraction to estimate seen, 1.34)
 takes the first stronger single-width gate that meets it. That mended the
@@ -1143,8 +1162,15 @@ answer, since it found no partner for the copies' latches. Drawing each
 such gate's leaf buffers towards it (fabric run 22) brought the eight gates
 to 33.0 to 39.6 ps on the placement estimate with the netlist unchanged,
 but detailed routing laid tile 5's local-port outputs round the tile and
-the ECO did not close. The trials, and why none was kept, are listed with
-the open items of sign-off and in the run records of fabric runs 18 to 22.
+the ECO did not close; on fabric run 23's flow the same drawing overflowed
+the mouth of the channel between tiles 5 and 6 at global routing (fabric
+run 24). Moving each clock buffer of a fenced gate into the gate's fence,
+at the centre of its sinks (fabric run 25), met the target at every pin
+(worst 58.6 ps), but sign-off then read hold at -1.1 ps at FF on three scan
+paths of local 7, and the ECO hold margin that mended them (6 ps, 1,775
+buffers) took two pins to 60.5 ps. The trials, and why none was kept, are
+listed with the open items of sign-off and in the run records of fabric
+runs 18 to 25.
 
 11.4 Crossings and exceptions
 -----------------------------

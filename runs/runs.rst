@@ -32,6 +32,9 @@ cnoc_fabric_19_trial          ECO (fail)             -325.8    -2,764    +3.3   
 cnoc_fabric_20_release        sign-off (pass)        +46.9     0.0       +3.1       0         0    6,625
 cnoc_fabric_21_trial          final (trial)          +17.8     0.0       +3.4       0         0    n/a
 cnoc_fabric_22_trial          ECO (stopped)          -199.2    -2,084    +5.5       14        5    n/a
+cnoc_fabric_23_release        sign-off (pass)        +47.9     0.0       +4.0       0         0    6,613
+cnoc_fabric_24_trial          global route (stop)    -85.8     -436      +1.5       14        n/a  n/a
+cnoc_fabric_25_trial          final (trial)          +13.9     0.0       +3.7       0         0    n/a
 cnoc_tile_02_synthesis        synthesis              n/a       n/a       n/a        n/a       n/a  5,311
 cnoc_tile_03_place            placement              +12.9     0.0       +4.4       0         n/a  6,516
 cnoc_tile_04_cts              clock tree             +25.1     0.0       +12.1      n/a       n/a  7,223
@@ -44,4 +47,5 @@ cnoc_tile_10_signoff          sign-off (pass)        +32.0     0.0       +7.1   
 cnoc_tile_12_signoff          sign-off (pass)        +32.0     0.0       +7.1       0         0    7,419
 cnoc_tile_13_signoff          sign-off (pass)        +32.0     0.0       +7.1       0         0    7,419
 cnoc_tile_14_signoff          sign-off (pass)        +32.0     0.0       +7.1       0         0    7,419
+cnoc_tile_15_signoff          sign-off (pass)        +32.0     0.0       +7.1       0         0    7,419
 ============================  =====================  ========  ========  =========  ========  ===  ==========
