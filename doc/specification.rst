@@ -1168,9 +1168,11 @@ run 24). Moving each clock buffer of a fenced gate into the gate's fence,
 at the centre of its sinks (fabric run 25), met the target at every pin
 (worst 58.6 ps), but sign-off then read hold at -1.1 ps at FF on three scan
 paths of local 7, and the ECO hold margin that mended them (6 ps, 1,775
-buffers) took two pins to 60.5 ps. The trials, and why none was kept, are
+buffers) took two pins to 60.5 ps; a buffer on each scan input under
+6 ps instead (fabric run 26) met the target again but left sign-off's hold
+at -0.66 ps on two scan paths. The trials, and why none was kept, are
 listed with the open items of sign-off and in the run records of fabric
-runs 18 to 25.
+runs 18 to 26.
 
 11.4 Crossings and exceptions
 -----------------------------

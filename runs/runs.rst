@@ -35,6 +35,7 @@ cnoc_fabric_22_trial          ECO (stopped)          -199.2    -2,084    +5.5   
 cnoc_fabric_23_release        sign-off (pass)        +47.9     0.0       +4.0       0         0    6,613
 cnoc_fabric_24_trial          global route (stop)    -85.8     -436      +1.5       14        n/a  n/a
 cnoc_fabric_25_trial          final (trial)          +13.9     0.0       +3.7       0         0    n/a
+cnoc_fabric_26_trial          final (trial)          +10.0     0.0       +3.4       0         0    n/a
 cnoc_tile_02_synthesis        synthesis              n/a       n/a       n/a        n/a       n/a  5,311
 cnoc_tile_03_place            placement              +12.9     0.0       +4.4       0         n/a  6,516
 cnoc_tile_04_cts              clock tree             +25.1     0.0       +12.1      n/a       n/a  7,223

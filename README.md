@@ -104,7 +104,10 @@ Open, listed in [signoff/pending](signoff/pending):
   target at every pin (worst 58.6 ps), but sign-off then read hold at -1.1 ps
   at FF on three scan paths of local 7 where the flow read +4.8 ps; an ECO
   hold margin of 6 ps mended them with 1,775 buffers and took two pins to 60.5
-  ps. None of these was kept.
+  ps, and one buffer on each scan input under 6 ps instead (fabric run 26) met
+  the target again but left sign-off's hold at -0.66 ps on two scan paths.
+  None of these was kept; a hold repair of those scan paths with some margin,
+  followed by a whole sign-off, is the next step.
 
 Every other own check of the `signoff` target passed on release 1.1's layouts:
 scan shift through every chain, the four-state reset checks on RTL and
