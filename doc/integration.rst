@@ -29,6 +29,10 @@ Pin       Frequency                 Relation                        Pin position
 ``pclk``  100 MHz in both modes     asynchronous to ``clk``         notch strip, nearest the processor
 ========  ========================  ==============================  ===================================
 
+In mode ``func`` ``clk`` may also run slower. ``rst_n`` must then stay low for
+the longer of 32 ns and 44 ``clk`` cycles, and the wait states of the
+Chartreuse-NOC interface, section 5.1, hold at 1.35 GHz only.
+
 The constraints of each mode are in the constraints folder, one SDC per level
 and mode. The test pins select the mode as follows.
 
@@ -57,6 +61,8 @@ Pin            Domain       Minimum low time
 
 The ``rst_n`` length also spans three ``pclk`` periods, which the APB side
 needs to see a fabric reset, so ``pclk`` must run during a fabric reset.
+``pclk`` may stop while no APB access is in progress and neither reset is
+asserted.
 While ``test_mode`` is 1 both resets are held released inside the fabric, so
 scan shift is never disturbed. A cluster's own reset reaches the fabric only
 through its ``loc<r>_in_ready`` pin, which must stay low for at least 4
@@ -106,13 +112,22 @@ Router  Site    Outline edge       Ingress loop  Egress loop
 7       (0,2)   north              8             9
 ======  ======  =================  ============  ============
 
+A local output gives each packet VC 2 or the packet's class VC, and VC 1
+carries only packets that crossed the dateline, so the clusters at x = 1 and
+2 never receive on VC 1. With a router's turnaround a cluster takes one flit
+per cycle with 5 entries per VC at an egress loop of 9 and with 6 at 11. With
+4 entries it takes 0.667 and 0.545 flit per cycle (Chartreuse-NOC
+specification, section 4.3).
+
 The pins of router 5 sit on the north edge above site (1,2), three quarters
 of the way along that tile, and those of router 3 one quarter of the way.
 
 The pins have 300 ps input and output delay against the fabric's clock at the
 local-port registers. The constraints drive each input as a BUFx2_ASAP7_75t_R
 would and load each output with 10 fF. A cluster with a longer turnaround
-than a router's needs a deeper buffer to keep full rate.
+than a router's adds the difference to both loops and needs a deeper buffer
+to keep full rate. At an egress loop of 11, 5 entries per VC give 0.825 flit
+per cycle and 6 give 1.000.
 The partner obligations of a cluster are given in the Chartreuse-NOC
 interface, section 4.4, and in short are:
 
@@ -121,7 +136,7 @@ interface, section 4.4, and in short are:
 * treat ``loc<r>_out_ready`` low as a reset of the fabric side,
 * start each VC with a head after the fabric's ready rises,
 * at its own ready rise, start with an empty buffer and advertise its whole
-  depth, at most 15 entries per VC,
+  depth, the same after every reset and at most 15 entries per VC,
 * accept flits that arrive after its ready rise and before its first credit,
 * accept packets that end in a tail with ``error`` set.
 
@@ -168,7 +183,7 @@ Chartreuse-NOC specification, section 10.3, derives from the limit of 3% at
 pattern connected. The tile's worst drop is 0.483% when it is fed only where
 the top's M7 straps cross its M6 pins (tile run 10), and every copy stays
 within 0.425% under its own share of the fabric virus. The top's drop is
-1.56% on VDD and 1.41% on VSS (fabric run 23, release 1.1, signed off),
+1.56% on VDD and 1.41% on VSS (fabric run 23, release 1.1, sign-off run),
 within its share.
 
 9. Hand-off views
@@ -198,3 +213,8 @@ clock tree, one corner per session, from an SDC without driving cells, so
 that the clock-to-output arcs of each corner are its own. ``make handoff`` completes
 on both levels from a clean checkout (fabric run 08). No rule builds a LEF or
 Liberty view of the fabric, since the fabric is the top of this repository.
+
+Every handed-off SDC sources the helper of the sign-off installation
+(``/opt/signoff/sdc.tcl``) for the clock arrival at the port registers, which
+sets the budgets of the local ports and the APB pins. A copy read without that
+helper stops at that line.

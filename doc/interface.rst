@@ -286,11 +286,16 @@ No.  Obligation
 4    Send a head as the first flit on each VC after ``loc<r>_out_ready`` rises.
 5    Send flits only against credits, and keep to the flit rules of section 3.1.
 6    At its own ready rise, have an empty buffer, advertise one credit per buffer
-     entry (at most 15 per VC), and then return one credit per freed entry.
+     entry, the same depth after every reset (at most 15 per VC), and then
+     return one credit per freed entry.
 7    After its ready rise, accept on each VC up to its depth of flits that
      arrive ahead of the credits it advertises (section 4.3).
 8    Accept a packet whose tail has ``error`` set and ``data`` 0.
 ===  ==============================================================================
+
+The unit swallows a cluster's first credits up to the number the tile still
+held (section 4.3), so a cluster that came back from a reset with fewer entries
+than before would be overfilled.
 
 5. APB register block
 =====================

@@ -125,8 +125,10 @@ holds the following:
   the router where a packet falls back, can see this tie.
 * dx = 0 with dy = 1 is a Y tie. The Y rings have two nodes, so a Y hop is the
   last hop and either port serves it. Route computation resolves the tie by a
-  per-router toggle, which flips once in every cycle in which a Y-tie request
-  is granted. The toggle is 0 after reset, so the first Y tie goes to Y+.
+  per-router toggle. It flips in every cycle in which a request whose Y port
+  it chose is granted, which is an adaptive choice between Y+ and Y- at equal
+  figures, at any dx, or the escape request of a Y tie. The toggle is 0 after
+  reset, so the first Y tie goes to Y+.
 * dx = 0 with dy = 0 gives the local output.
 
 3.3 VC classes and dateline
@@ -163,7 +165,8 @@ never on VC 2.
 A route request serves one allocation only. A head that loses VC allocation,
 or whose requested VC stopped being free, requests its escape output on its
 escape VC in the next cycle, and the packet then stays on escape VCs to its
-destination. A losing escape request is repeated.
+destination. A losing escape request is repeated. For a Y tie the escape
+output is the Y port that the toggle gave when the head was routed.
 
 3.5 Free rule and allocation
 ----------------------------
@@ -183,6 +186,8 @@ switch grant to a head whose VC request fails is dropped, so that output idles
 for the cycle. Non-speculative requests win over speculative ones at the
 output stage. A granted flit takes one credit of its output VC in the grant
 cycle. Every input and every output moves at most one flit per cycle.
+The fabric gives no latency bound under load and no share of a congested
+output to each source beyond the round robin of each arbiter.
 
 4. Router pipeline
 ==================
@@ -262,10 +267,12 @@ moves min(5/6, 4/5) = 0.80 flit per cycle on a direct link and 5/8 = 0.625 on
 a stretched one. The router bench's ``stream`` run measures 0.800 and 0.615
 and passes at 98% of each bound. On the 8-cycle loop a packet takes 6.5
 cycles instead of 6.4, because the hand-over cycle and the credit return do
-not fully overlap. A port with k usable VCs moves min(1, k x FIFO_DEPTH / loop) flits
-per cycle. The dateline leaves many X channels with two usable VCs, for example
-VC 1 is never used on the X+ channel that leaves x = 0, while local ports use
-all three. The derived port rates in flits per cycle are listed in the
+not fully overlap. Credits bound a port with k usable VCs to
+min(1, k x FIFO_DEPTH / loop) flits per cycle. The dateline leaves many X
+channels with two usable VCs, for example VC 1 is never used on the X+ channel
+that leaves x = 0. A local output uses VC 2 and the packet's class VC (section
+3.4). VC 1 carries only packets that crossed the dateline, and these never
+reach x = 1 or 2. The credit bounds in flits per cycle are listed in the
 following table.
 
 =============  ==========  ======  ======  =======
@@ -281,12 +288,55 @@ FIFO_DEPTH     Usable VCs  Loop 6  Loop 8  Loop 10
 5              3           1.00    1.00    1.00
 =============  ==========  ======  ======  =======
 
-Ring links have loops of 6 or 8 and the 10-cycle loops are local ports with
-three usable VCs, so every port fills at depth 4 and 5. The egress loops of 9
-and 11 cycles are covered by the cluster's buffer, which the tile's local
-output counts instead of FIFO_DEPTH. Three VCs of 4 entries give 12 / 11 flits
-per cycle, so a cluster that advertises at least 4 entries per VC takes one
-flit per cycle. Each output moving one flit per cycle gives
+Ring links have loops of 6 or 8 and the 10-cycle loops are ingress local
+ports with three usable VCs, so at depth 4 and 5 no port is bound by its
+credits. The rules of sections 3.4 and 3.5 cost further cycles when several
+VCs of one input compete for the two usable VCs of one output, because a head
+that fell back waits for its escape VC and a speculative switch grant whose
+VC request fails leaves the output idle. The rates measured at the local-port
+pins on the fabric's RTL of commit ``93aa8e5``, with the destination cluster
+at 15 entries per VC and each credit returned one cycle after its flit, are
+listed in the following table.
+
+==============================================  ==========  ============  ===============
+Traffic                                         Source VCs  Packets       Flits per cycle
+==============================================  ==========  ============  ===============
+To the X neighbour over a stretched link        3           4 flits       0.941
+Router 0 to its Y neighbour, router 4           3           4 flits       0.952
+Router 0 to router 1 over a direct X link       3           1 flit        0.857
+Router 0 to router 1 over a direct X link       2           1 flit        0.714
+Each stretched link, 0 to 1, and 0 to 4         2           2 to 4 flits  1.000
+Every direct X link                             3           4 flits       1.000
+==============================================  ==========  ============  ===============
+
+The stretched links are 2 to 3, 3 to 2, 3 to 0, 0 to 3, 6 to 7 and 7 to 6,
+and each moves 0.941 on most runs, one idle cycle in 17. The two output VCs of
+the link end their packets in consecutive cycles, and two heads of the local
+input then both request VC 0. VC allocation grants one, and the input stage of
+the switch allocator picks the other. The Y tie spreads the flow to router 4
+over both Y links, and the destination's local output, fed by two inputs,
+allocates below one flit per cycle.
+
+On the egress loops of 9 and 11 cycles the tile's local output counts the
+cluster's buffer instead of FIFO_DEPTH. A head that found VC 2 without a
+credit waits on its class VC while VC 2 frees, so the two VCs of a local
+output do not add up as the bound assumes. The rates of a local output whose
+cluster returns each credit 3 cycles after the flit, a router's turnaround,
+under loop-back traffic of 4-flit packets on three VCs, are listed in the
+following table.
+
+==================  =============  ==============
+Cluster entries     Egress loop 9  Egress loop 11
+==================  =============  ==============
+4 per VC            0.667          0.545
+5 per VC            1.000          0.825
+6 per VC            1.000          1.000
+==================  =============  ==============
+
+A cluster therefore takes one flit per cycle with 5 entries per VC at an egress
+loop of 9 and with 6 at 11. Fed by every other cluster at 15 entries, a local
+output moves 0.93 flit per cycle at x = 1 and 2, and 0.97 to 0.98 at x = 0
+and 3. Each output moving one flit per cycle gives
 5 x 128 bit x 1.35 GHz = 864 Gb/s per router. The router bench's ``peak``
 run measures 864.0 Gb/s against the goal of at least 855 Gb/s.
 
@@ -403,6 +453,10 @@ Clock     Mode ``func``                 Mode ``shift``      Relation
 ``clk``   1.35 GHz (740.7 ps)           100 MHz             fabric clock, all tiles and top
 ``pclk``  100 MHz                       100 MHz             asynchronous to ``clk``
 ========  ============================  ==================  ==============================
+
+In mode ``func`` ``clk`` may also run slower. ``rst_n`` must then stay low for
+the longer of 32 ns and 44 ``clk`` cycles, and the wait states of the
+Chartreuse-NOC interface, section 5.1, hold at 1.35 GHz only.
 
 Mode ``func`` holds ``scan_en`` = 0 and ``test_mode`` = 0, and mode ``shift``
 holds both at 1. Clock gates take ``scan_en`` as their test enable, so every

@@ -52,11 +52,13 @@ records are in [runs/](runs/runs.rst), and excerpts of the timing reports in
 
 ## Status
 
-Both levels are signed off, and release 1.1 is the design of commit
+The design is not signed off. Release 1.1 is the design of commit
 `9e2bc51`. One `make signoff` in a clean clone of that commit, with
 `../shared` beside it, gave `SIGNOFF PASS cnoc_tile: 27 passed` (tile run 15)
 and `SIGNOFF PASS cnoc_fabric: 29 passed` (fabric run 23), each as one
-whole `signoff run` with the lock compared. The record is
+whole `signoff run` with the lock compared, but the project's own check of
+the top's clock-tree slew failed in the same run, so `make signoff` ended with
+an error. The record is
 [runs/cnoc_fabric_23_release.rst](runs/cnoc_fabric_23_release.rst). Release
 1.0 was commit `a1296d0` (tile run 14, fabric run 20); the tile has not
 changed since, and its final layout is the same byte for byte. Later
@@ -146,7 +148,7 @@ committed.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: both flows at full size through detailed routing with their route gates, floorplan and Vt checks, the early sign-off checks, equivalence of each final netlist with its RTL, flat timing of the fabric, the own checks on their bad inputs, and the function checks of both levels (lock, design, bench, coverage, mutants) |
-| `make` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff/` |
+| `make` | the hand-off views in `build/handoff/`: GDS, netlist, SPEF and SDC of both levels, and the tile's LEF and Liberty |
 | `make signoff` | rebuilds every level to GDS and runs `signoff run` on the tile, then the top, then the project's own checks, the drop of each tile copy and the clock-tree slew |
 | `make sim-tile`, `make sim-fabric` | the router and fabric benches |
 | `make own-checks` | scan shift through every chain and the four-state reset check |
