@@ -484,8 +484,10 @@ Fabric reset while a COMMAND waits                     either the acknowledge is
                                                        is never carried out after the reset. The counters are
                                                        reset in both cases.
 APB reset while a COMMAND waits, with the access       the command is carried out once when its request had
-ended by ``presetn``                                   risen (section 5.1) before the reset, and not at all
-                                                       otherwise. The result is lost and SNAP reads 0.
+ended by ``presetn``                                   risen (section 5.1) before the reset, once or not at all
+                                                       when the request rises in the edge that the reset
+                                                       reaches, and not at all otherwise. It is always the
+                                                       command written. The result is lost and SNAP reads 0.
 APB reset while a COMMAND waits, with ``apb_psel``     the block takes the access again in its access phase when
 and ``apb_penable`` held through the reset             it leaves reset, so a command already carried out is
                                                        carried out a second time, and the access then completes.

@@ -476,7 +476,8 @@ top units, so the ``rst_n`` pin of the tile is a synchronous reset. The tile
 registers its ``rst_n`` pin once in a plain flop, and its logic enters reset
 one cycle after ``rst_n`` falls at the pin and leaves it one cycle after
 ``rst_n`` rises. Every other flop uses synchronous reset, because the kit's
-scan flops have no reset pin. Data registers of flits have no reset.
+scan flops have no reset pin. Data registers of flits and the command fields
+of the APB block (section 8.3) have no reset.
 
 7.3 Reset of each domain alone
 ------------------------------
@@ -641,8 +642,12 @@ T + 2      acknowledge
 The command crosses into the ``clk`` domain by a four-phase request and
 acknowledge, each through a two-flop synchronizer. The command fields are held
 stable while the request is high, and the snapshot while the acknowledge is
-high. The clk side raises the acknowledge after carrying out the command and
-drops it when the request falls. It is armed only after it has seen the
+high. The fields load only when a COMMAND write is taken and have no reset,
+because an APB reset is asserted asynchronously to ``pclk`` and can reach the
+request register and the fields in different edges. A command cut by an APB
+reset is therefore carried out as written or not at all. The clk side raises
+the acknowledge after carrying out the command and drops it when the request
+falls. It is armed only after it has seen the
 request low since its own reset, so a request cut by a fabric reset is never
 carried out after it. The pclk side aborts a waiting command with an error
 when the synchronized fabric_active falls. The register map, wait states and

@@ -61,7 +61,7 @@ scheme = "qualified"
 from   = ["u_apb_regs.command_op", "u_apb_regs.command_index", "u_apb_regs.command_mode"]
 to     = ["u_counter_ctrl.clear", "u_counter_ctrl.snapshot_select", "u_counter_ctrl.mode_write", "u_counter_ctrl.mode_value"]
 modes  = ["func"]
-reason = "command fields, held while command_req is high; the counter control takes them only when its synchronized request rises"
+reason = "command fields, loaded only when a COMMAND write is taken and without reset, so held while command_req is high, through an APB reset too; the counter control takes them only when its synchronized request rises"
 
 [[crossing]]
 scheme = "qualified"

@@ -189,13 +189,12 @@ module cnoc_apb_regs #(
   end
 
   // Command fields are loaded when the access is taken, one cycle or more before
-  // the request rises, and held until the next command.
+  // the request rises, and held until the next command. They take no reset:
+  // an APB reset is asserted asynchronously to pclk and can reach the request
+  // register and the fields in different edges, and the counter control reads
+  // the fields only while the request is high, so they must hold through it.
   always_ff @(posedge pclk) begin
-    if (!rst_n) begin
-      command_op    <= '0;
-      command_index <= '0;
-      command_mode  <= 1'b0;
-    end else if (state == IDLE && start && command_write && !command_bad) begin
+    if (state == IDLE && start && command_write && !command_bad) begin
       command_op    <= apb_pwdata[1:0];
       command_index <= apb_pwdata[13:8];
       command_mode  <= apb_pwdata[16];
