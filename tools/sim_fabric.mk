@@ -226,3 +226,65 @@ $(SIMF_RECORD_DIR)/record.log: $(SIMF_RECORD_BIN)
 	fi; \
 	mv $$log $@; \
 	echo "sim-fabric-record: PASS: 8 copies recorded in $(SIMF_RECORD_DIR)"
+
+# ----------------------------------------------------------------------------
+# COMMAND handshake under a skewed APB reset
+# ----------------------------------------------------------------------------
+
+# Two copies of the APB block stand for the two ends of the reset net, so the
+# bench runs on the three units alone, in Verilator and in four states.
+SIMF_SKEW_DIR     := $(SIMF_DIR)/command_skew
+SIMF_SKEW_TOP     := cnoc_command_skew_tb
+SIMF_SKEW_SOURCES := rtl/common/cnoc_sync.sv rtl/fabric/cnoc_apb_regs.sv rtl/fabric/cnoc_counter_ctrl.sv \
+                     tb/fabric/cnoc_command_skew_tb.sv
+SIMF_SKEW_VFLAGS  := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                     -O2 -j $(SIMF_JOBS) --top-module $(SIMF_SKEW_TOP)
+SIMF_SKEW_PFLAGS  := --timescale 1ns/1ps --top $(SIMF_SKEW_TOP) --threads 1 --build-threads $(SIMF_JOBS)
+SIMF_SKEW_STARTS  := four-state random:7 random:11
+SIMF_SKEW_CASE    := cnoc_apb_fields_reset
+
+# $(1): folder holding rtl and tb, $(2): log folder
+define SIMF_SKEW_RUN
+	@mkdir -p $(2)
+	@cd $(1) && $(SIMF_VERILATOR) $(SIMF_SKEW_VFLAGS) -Mdir $(abspath $(2))/verilator $(SIMF_SKEW_SOURCES) \
+	  > $(abspath $(2))/verilator_build.log 2>&1 || { tail -30 $(abspath $(2))/verilator_build.log; exit 1; }
+	@printf '%s\n' $(SIMF_SKEW_SOURCES) > $(2)/files.f
+	@status=0; \
+	timeout 120 $(2)/verilator/V$(SIMF_SKEW_TOP) > $(2)/verilator.log 2>&1; rc=$$?; \
+	last=$$(grep -E '^BENCH (PASS|FAIL)' $(2)/verilator.log | tail -1); \
+	if [ $$rc -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then v=PASS; else v=FAIL; status=1; fi; \
+	echo "command_skew verilator $$v"; \
+	for start in $(SIMF_SKEW_STARTS); do \
+	  extra=""; \
+	  if [ $$start != four-state ]; then extra="--two-state=$$start --two-state-module cnoc_apb_regs"; fi; \
+	  log=$(abspath $(2))/poppy_$$(echo $$start | tr ':' '_').log; \
+	  (cd $(1) && timeout 300 $(SIMF_POPPY) sim $(SIMF_SKEW_PFLAGS) $$extra -f $(abspath $(2))/files.f) \
+	    > $$log 2>&1; rc=$$?; \
+	  last=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  if [ $$rc -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then v=PASS; else v=FAIL; status=1; fi; \
+	  echo "command_skew $$start $$v"; \
+	done; \
+	exit $$status
+endef
+
+.PHONY: sim-command-skew sim-command-skew-case
+sim-command-skew:
+	$(call SIMF_SKEW_RUN,.,$(SIMF_SKEW_DIR))
+
+# With the fields reset again, every run must fail on a wrong command
+sim-command-skew-case:
+	@rm -rf $(SIMF_SKEW_DIR)_case && mkdir -p $(SIMF_SKEW_DIR)_case/tree && cp -r rtl tb $(SIMF_SKEW_DIR)_case/tree/
+	@patch -s -p1 -d $(SIMF_SKEW_DIR)_case/tree < tests/cases/$(SIMF_SKEW_CASE).patch || \
+	    { echo "sim-command-skew-case: FAIL: $(SIMF_SKEW_CASE).patch does not apply to the RTL"; exit 1; }
+	@! $(MAKE) --no-print-directory sim-command-skew-run SKEW_TREE=$(SIMF_SKEW_DIR)_case/tree \
+	    SKEW_LOGS=$(SIMF_SKEW_DIR)_case/logs > $(SIMF_SKEW_DIR)_case/run.txt 2>&1 || \
+	    { echo "sim-command-skew-case: FAIL: the bench passed with $(SIMF_SKEW_CASE).patch"; exit 1; }
+	@for log in $(SIMF_SKEW_DIR)_case/logs/verilator.log $(SIMF_SKEW_DIR)_case/logs/poppy_*.log; do \
+	  grep -q 'BENCH FAIL' $$log && grep -Eq 'carried out .* against written' $$log || \
+	    { echo "sim-command-skew-case: FAIL: $$log does not fail on a wrong command"; exit 1; }; \
+	done
+	@echo "sim-command-skew-case: PASS: every run rejected $(SIMF_SKEW_CASE).patch"
+
+.PHONY: sim-command-skew-run
+sim-command-skew-run:
+	$(call SIMF_SKEW_RUN,$(SKEW_TREE),$(SKEW_LOGS))
