@@ -72,7 +72,8 @@ fabric_function() {
   step "fabric function" signoff run signoff/cnoc_fabric.toml --only lock,design,bench,coverage,mutants --out "$out/fabric_function"
 }
 simulator_benches() {
-  step "simulator benches" make sim-tile sim-fabric sim-tile-cases sim-fabric-cases
+  step "simulator benches" make sim-tile sim-fabric sim-command-skew sim-tile-cases sim-fabric-cases \
+    sim-command-skew-case
 }
 lane tile_function tile_function
 lane fabric_function fabric_function

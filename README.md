@@ -151,6 +151,7 @@ committed.
 | `make` | the hand-off views in `build/handoff/`: GDS, netlist, SPEF and SDC of both levels, and the tile's LEF and Liberty |
 | `make signoff` | rebuilds every level to GDS and runs `signoff run` on the tile, then the top, then the project's own checks, the drop of each tile copy and the clock-tree slew |
 | `make sim-tile`, `make sim-fabric` | the router and fabric benches |
+| `make sim-command-skew` | the COMMAND handshake under an APB reset that reaches the request and the command fields in different `pclk` edges |
 | `make own-checks` | scan shift through every chain and the four-state reset check |
 | `make model` | the Murphi models of the link protocol (outside CI) |
 
