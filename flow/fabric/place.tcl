@@ -426,6 +426,10 @@ foreach chain [concat $fabric_clk_scan_chains $fabric_pclk_scan_chains] {
 # Port buffers and electrical repair
 # ----------------------------------------------------------------------------
 
+set cells_before_ports [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before_ports [$inst getName] 1
+}
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 
@@ -436,6 +440,43 @@ repair_design -case_ports
 # The half links of up to 300 um are buffered for slew alone by then, with
 # the weakest buffers, so setup is repaired here already
 repair_timing -setup -setup_margin $fabric_setup_margin_ps
+
+# ----------------------------------------------------------------------------
+# Buffers in the strip
+# ----------------------------------------------------------------------------
+
+# Port and repair buffers that stand in the bank's region, and in no fence,
+# join the bank's group. Outside every group, legalization moved them out of
+# the strip into the nearest free rows, the last 15 um of the channel between
+# rows 1 and 2, whose soft blockage binds global placement only. 479 cells
+# stood there, all 57 buffers of the APB pins among them, and global routing
+# left 7 edges of that channel's mouth over their tracks (fabric run 27).
+proc inside_any {x y boxes} {
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set bank_boxes  [fabric_bank_boxes]
+set fence_boxes [dict values $spot_boxes]
+set strip_buffers 0
+foreach inst [$block getInsts] {
+    if {[dict exists $cells_before_ports [$inst getName]] || [$inst getGroup] ne "NULL"} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {[inside_any $x $y $bank_boxes] && ![inside_any $x $y $fence_boxes]} {
+        $bank_group addInst $inst
+        incr strip_buffers
+    }
+}
+puts "place: $strip_buffers port and repair buffers in the strip joined the bank's group"
 
 # ----------------------------------------------------------------------------
 # Detailed placement
