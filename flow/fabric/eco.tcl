@@ -73,6 +73,51 @@ foreach port [all_inputs] {
 }
 
 # ----------------------------------------------------------------------------
+# Skew at port registers
+# ----------------------------------------------------------------------------
+
+# Sign-off holds the clock arrival at each port register within 5% of the
+# period of the mean over the clock's registers. The routed tree brought
+# local 1's registers in 34.9 ps early here and 38.6 ps at sign-off, where
+# the tree stage's estimate had them 5 ps early (fabric run 27). The leaf
+# buffer of every port register more than the guard early takes the
+# regular-Vt cell of its size, which has the same footprint and wires and
+# is about 10 ps slower.
+set clock_registers {}
+set arrival_sum 0.0
+foreach pin [all_registers -clock [get_clocks $fabric_port_clock] -clock_pins] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL" || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    set arrival_sum [expr {$arrival_sum + $arrival}]
+    lappend clock_registers [list $inst $arrival]
+}
+set mean_arrival [expr {$arrival_sum / [llength $clock_registers]}]
+set slowed [dict create]
+foreach entry $clock_registers {
+    lassign $entry inst arrival
+    if {![regexp $fabric_port_register_pattern [$inst getName]] ||
+        $arrival >= $mean_arrival - $fabric_port_skew_guard_ps} {
+        continue
+    }
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+        set leaf [$iterm getInst]
+        set master [[$leaf getMaster] getName]
+        if {[$iterm isOutputSignal] && [regexp {^BUF.*_L$} $master] && ![dict exists $slowed [$leaf getName]]} {
+            replace_cell [get_cells [$leaf getName]] [regsub {_L$} $master {_R}]
+            dict set slowed [$leaf getName] [format "%s, %.1f ps early" $master [expr {$mean_arrival - $arrival}]]
+        }
+    }
+}
+puts [format "eco: mean clock arrival %.1f ps, %d leaf buffers of early port registers slowed" \
+    $mean_arrival [dict size $slowed]]
+dict for {name line} $slowed {
+    puts "eco:   $name ($line)"
+}
+
+# ----------------------------------------------------------------------------
 # Setup and hold
 # ----------------------------------------------------------------------------
 

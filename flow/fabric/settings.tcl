@@ -194,6 +194,14 @@ set fabric_slew_margin_pct      30
 set fabric_cap_margin_pct       30
 set fabric_route_gate_share     0.12
 
+# Port registers whose clock arrives more than the guard before the mean
+# over the clock's registers get a slower leaf buffer on the routed
+# database (eco.tcl). The flow's extraction read the earliest 3.7 ps less
+# early than sign-off did (fabric run 27), against sign-off's 37.0 ps.
+set fabric_port_clock          clk
+set fabric_port_register_pattern {u_local_port\.(in_valid_q|ready_q|out_credit_q|in_vc_q|in_head_q|in_tail_q|in_error_q|in_dest_q|in_data_q|loc_in_credit|loc_out_)}
+set fabric_port_skew_guard_ps  25.0
+
 # The repair on the routed database aims past zero by the difference seen
 # between the flow's extraction and sign-off's. At 10 ps the flow read
 # +8.7 ps and sign-off -7.2 ps at local 3's input registers (fabric run 12).
