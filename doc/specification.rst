@@ -841,7 +841,12 @@ the last 15 um of that channel, because link 2-3, link 6-7 and the trunk of
 the clock tree all turn there. In the strip's horizontal leg, link 6-7 keeps
 above the lowest 12 um, which local 6 takes between the pins of router 6
 and its unit, and every cell of the counter bank is placed with a free site
-on each side.
+on each side. The strip and the channels' crossing are the bank's placement
+region, and legalization moves every cell outside the bank's group out of
+it. Port and repair buffers that placement puts in the region therefore
+join the group. Without that, all 57 buffers of the APB pins stood in the
+last 15 um of the channel between rows 1 and 2, 30 um from their pins, and
+global routing overflowed that channel's mouth (fabric run 27).
 
 A local route that passes through a channel or over another tile takes a
 second register stage. It sits beside the unit, because the unit's credit
@@ -1099,6 +1104,7 @@ Top under the fabric virus, after (fabric run 17)   1.60          1.47          
 Top, final layout of fabric run 18                  1.59          1.46          1.7
 Top, final layout of fabric run 20                  1.55          1.48          1.7
 Top, final layout of fabric run 23                  1.56          1.41          1.7
+Top, final layout of fabric run 27                  1.39          1.43          1.7
 ==================================================  ============  ============  ==============
 
 The tile, every copy and the top are within their shares after the fixes.
@@ -1167,8 +1173,14 @@ synthesis, 139 ps late (tile run 02).
 
 At the fabric pins the local ports have 300 ps input and output delay against
 the mean clock arrival at the local-port registers, and the APB ports 4.5 ns
-of the 10 ns ``pclk`` period. Registers on port paths must have clock
-arrivals within 30 ps of the mean.
+of the 10 ns ``pclk`` period. Sign-off holds the clock arrival at every
+register on a port path within 5% of the period (37.0 ps) of the mean over
+the clock's registers. On the routed top the tree brought the port units of
+routers 0, 1 and 2 up to 38.6 ps early at sign-off, where the tree stage's
+estimate had every unit within 6 ps of the others (fabric run 27). The ECO
+stage therefore gives the leaf buffer of every port register more than 25 ps
+early on the flow's extraction the regular-Vt cell of its size, which has
+the same footprint and is about 10 ps slower.
 
 11.3 Clock trees
 ----------------
@@ -1187,11 +1199,11 @@ Figure                                         Value             Run
 Tile clock buffers                             831               tile run 04
 Tile latency at SS                             206 ps            tile run 06
 Tile skew                                      13.6 ps           tile run 06
-Tile skew at port registers (limit 30 ps)      6.7 ps            tile run 06
+Tile skew at port registers (limit 37.0 ps)    6.7 ps            tile run 06
 Tile clock-pin slew at TT                      30.9 ps           tile run 06
 Tile clock-pin insertion in the views, SS      174 to 258 ps     fabric run 05
 Tile worst slew at a tree pin, SS               45.8 ps           tile run 07 layout
-Top worst slew at a tree pin, SS                70.6 ps           fabric run 23 layout
+Top worst slew at a tree pin, SS                108.5 ps          fabric run 27 layout
 =============================================  ================  ===============================
 
 The constraints set no clock-path transition limit, so the 60 ps is a target
@@ -1199,39 +1211,29 @@ of the tree builder that sign-off's clock check does not read at every pin.
 The project's own check (``make tile-clock-slew fabric-clock-slew``) reads the
 slew at every pin of each tree, buffers, gates and register clock pins, at SS
 and FF in both modes on the final layout, and fails above 60 ps. The tile
-passes. The top fails at 18 of its 9,591 tree pins at SS (fabric run 23;
-21 in fabric run 20 and 23 in fabric run 18), all on the gated nets of the
-clock gates of local 4's and local 6's egress stages, and the worst pin
-reads 70.6 ps (``clkbuf_leaf_2__13950_/A``). Each is an ICGx5 that stands
-in its local port's fence and drives eight or nine leaf buffers, which the
-tree builder keeps out of every region: they stand at the fence's edges,
-spread over 63 to 65 um in fabric run 20. After the tree, the flow sizes every gate for
-its gated net: a gate whose worst load reads over 44 ps on the placement
-estimate (60 ps over the largest ratio of extraction to estimate seen, 1.34)
-takes the first stronger single-width gate that meets it. That mended the
-third gate of fabric run 18, a counter member's ICGx2 (62.0 ps), now an
-ICGx3. The two egress gates are ICGx5 already. The wider gates (ICGx5p33DC
-to ICGx8DC) fail placement's blocked-layer check under the M3 straps, which
-stand 2.12 um apart over the top's own cell regions, and a clock buffer
-after each gate (fabric run 19) made their registers' clock up to 28 ps
-later and left a layout that the ECO did not close. A copy of each gate
-still over the aim, sharing its loads (fabric run 21), read 56.5 ps at
-worst on the routed top, but the project's equivalence proof then gave no
-answer, since it found no partner for the copies' latches. Drawing each
-such gate's leaf buffers towards it (fabric run 22) brought the eight gates
-to 33.0 to 39.6 ps on the placement estimate with the netlist unchanged,
-but detailed routing laid tile 5's local-port outputs round the tile and
-the ECO did not close; on fabric run 23's flow the same drawing overflowed
-the mouth of the channel between tiles 5 and 6 at global routing (fabric
-run 24). Moving each clock buffer of a fenced gate into the gate's fence,
-at the centre of its sinks (fabric run 25), met the target at every pin
-(worst 58.6 ps), but sign-off then read hold at -1.1 ps at FF on three scan
-paths of local 7, and the ECO hold margin that mended them (6 ps, 1,775
-buffers) took two pins to 60.5 ps; a buffer on each scan input under
-6 ps instead (fabric run 26) met the target again but left sign-off's hold
-at -0.66 ps on two scan paths. The trials, and why none was kept, are
-listed with the open items of sign-off and in the run records of fabric
-runs 18 to 26.
+passes. The top fails at 12 of its 9,495 tree pins at SS (fabric run 27;
+18 in fabric run 23). The two worst are new in fabric run 27: its tree put a
+BUFx8 in the east margin beside tile 2 to drive one leaf buffer below the
+tile and one above it, and the router laid 197 um of wire for that net, 159
+um of it on M7, so the leaves read 108.5 and 89.1 ps where the tree stage's
+estimate read 53.4 ps. A BUFx16f in that place still reads 95.2 ps, because
+the wire sets the slew. The other ten read 60.2 to 62.7 ps, one on a leaf of
+the main tree and nine on the gated nets of two counter members' ICGx5.
+After the tree, the flow sizes every gate for its gated net: a gate whose
+worst load reads over 44 ps on the placement estimate (60 ps over the
+largest ratio of extraction to estimate seen, 1.34) takes the first stronger
+single-width gate that meets it. The wider gates (ICGx5p33DC to ICGx8DC)
+fail placement's blocked-layer check under the M3 straps, which stand
+2.12 um apart over the top's own cell regions. In fabric runs 20 and 23 every
+pin over the target was on the gated nets of local 4's and local 6's egress
+gates, ICGx5 in their local ports' fences whose leaf buffers the tree
+builder keeps outside every region, at the fences' edges. The ways of
+mending those tried in fabric runs 19 to 26 were not kept. They were a clock
+buffer after each gate, a copy of each gate sharing its loads, the leaf
+buffers drawn towards the gate, and the leaf buffers moved into the fence
+with hold repair of the scan paths that this disturbed, among others. The
+trials and why none was kept are listed with the open items of sign-off and
+in the run records of fabric runs 18 to 27.
 
 11.4 Crossings and exceptions
 -----------------------------
