@@ -177,17 +177,37 @@ define SIMF_CASE_POPPY
 	$(call SIMF_CASE_VERDICT,$(1),$(2),$(3))
 endef
 
+# Each case builds its own copy of the bench in its own folder, so the cases
+# are targets of their own that make -j can run side by side.
+SIMF_CASE_TARGETS := sim-fabric-case-dateline sim-fabric-case-injection sim-fabric-case-swallow \
+                     sim-fabric-case-credit-reset sim-fabric-case-clear sim-fabric-case-snap-any \
+                     sim-fabric-case-snap-late
+
+.PHONY: sim-fabric-cases $(SIMF_CASE_TARGETS)
+sim-fabric-cases: $(SIMF_CASE_TARGETS)
+
+sim-fabric-case-dateline:
+	$(call SIMF_CASE,cnoc_dateline_vc_kept,+test=r2,escape VC 0. expected 1)
+
+sim-fabric-case-injection:
+	$(call SIMF_CASE,cnoc_injection_vc1_kept,+test=r2,escape VC 1. expected 0)
+
 # The swallow case is built without the RTL's assertions. The tile's credit
 # counter check would stop the run first, and the netlist runs, which have no
 # assertions, rely on the cluster model's own check.
-.PHONY: sim-fabric-cases
-sim-fabric-cases:
-	$(call SIMF_CASE,cnoc_dateline_vc_kept,+test=r2,escape VC 0. expected 1)
-	$(call SIMF_CASE,cnoc_injection_vc1_kept,+test=r2,escape VC 1. expected 0)
+sim-fabric-case-swallow:
 	$(call SIMF_CASE,cnoc_local_credit_not_swallowed,+test=cluster_reset,beyond the [0-9]+ entries the cluster advertised,--no-assert)
+
+sim-fabric-case-credit-reset:
 	$(call SIMF_CASE_POPPY,cnoc_local_credit_no_reset,+test=reset_start +minimum=both,unknown ready. valid or credit)
+
+sim-fabric-case-clear:
 	$(call SIMF_CASE,cnoc_counter_clear_drops_count,+test=meet,snapshot and clear of counter [0-9]+ in a stream: )
+
+sim-fabric-case-snap-any:
 	$(call SIMF_CASE,cnoc_apb_snap_any_command,+test=meet,after an APB reset and a clear and a set mode)
+
+sim-fabric-case-snap-late:
 	$(call SIMF_CASE,cnoc_apb_snap_late,+test=meet,SNAP_LO right after the snapshot command)
 
 # ----------------------------------------------------------------------------
