@@ -71,10 +71,8 @@ tile_function() {
 fabric_function() {
   step "fabric function" signoff run signoff/cnoc_fabric.toml --only lock,design,bench,coverage,mutants --out "$out/fabric_function"
 }
-# Every bad-input case of the fabric bench builds its own copy of the bench,
-# about four minutes each, so two builds run at a time.
 simulator_benches() {
-  step "simulator benches" make -j 2 sim-tile sim-fabric sim-command-skew sim-tile-cases sim-fabric-cases \
+  step "simulator benches" make sim-tile sim-fabric sim-command-skew sim-tile-cases sim-fabric-cases \
     sim-command-skew-case
 }
 lane tile_function tile_function
