@@ -172,7 +172,10 @@ commit ``37f7d78`` (the flow before the port-skew guard) in 1,933 s, and of
 commit ``60a70a1`` in 2,068 s. Both ran beside this work's other runs. In
 the second, every lane but the simulator benches' had ended after 1,368 s,
 and that lane, which ran while the eight sign-off runs of the tile copies'
-drop used the machine, ended 700 s later.
+drop used the machine, ended 700 s later. On an otherwise idle machine a
+whole CI run of ``89024f9`` (this run's records) took 2,334 s, set by that
+lane again: its seven bad-input cases of the fabric bench each build a copy
+of the bench in about 4.5 minutes, one after another.
 
 Open
 ----

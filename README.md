@@ -160,13 +160,15 @@ benches start beside the flows. The tile's checks and the bad-input cases that
 need only the tile or no layout run beside the fabric flow, and the fabric's
 early sign-off checks and floorplan case run beside the rest of its flow once
 it is placed. Only the fabric's route gate, floorplan targets, equivalence and
-flat timing (with its case) follow the fabric flow. Whole CI runs of commits
-`37f7d78` and `60a70a1` (release 1.2), each in a clean clone with an empty
-home, passed all 19 steps in 1,933 s and 2,068 s, beside this work's other
-runs on the same machine. In the second, every lane but the simulator
-benches' had ended after 1,368 s; that lane ran while the eight sign-off
-runs of the tile copies' drop used the machine, and ended 700 s later, so
-the aim of about 30 minutes was missed by 268 s in that run. A CI run of
-commit `6367409`, whose flow was that of release 1.1, took 1,682 s.
+flat timing (with its case) follow the fabric flow. A whole CI run of commit
+`89024f9` (release 1.2 with its records), in a clean clone with an empty home
+on an otherwise idle machine, passed all 19 steps in 2,334 s, so the aim of
+about 30 minutes is missed. The simulator benches' lane sets that time: every
+other lane had ended after about 1,300 s, and each of the fabric bench's seven
+bad-input cases builds its own copy of the bench in about 4.5 minutes, one
+after another. Building two at a time (commit `71d9a1b`) took 2,363 s and
+was taken out again. Earlier runs beside other work took 1,933 s (commit
+`37f7d78`) and 2,068 s (commit `60a70a1`), and a run of commit `6367409`,
+whose flow was that of release 1.1, 1,682 s.
 Known misses of the project's own checks are listed with
 their figures in [signoff/pending](signoff/pending).
