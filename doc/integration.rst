@@ -114,10 +114,12 @@ Router  Site    Outline edge       Ingress loop  Egress loop
 
 A local output gives each packet VC 2 or the packet's class VC, and VC 1
 carries only packets that crossed the dateline, so the clusters at x = 1 and
-2 never receive on VC 1. With a router's turnaround a cluster takes one flit
-per cycle with 5 entries per VC at an egress loop of 9 and with 6 at 11. With
-4 entries it takes 0.667 and 0.545 flit per cycle (Chartreuse-NOC
-specification, section 4.3).
+2 never receive on VC 1. With a router's turnaround, under loop-back traffic,
+a cluster takes one flit per cycle with 5 entries per VC at an egress loop of
+9 and with 6 at 11. With 4 entries it takes 0.667 and 0.545 flit per cycle
+(Chartreuse-NOC specification, section 4.3). Fed by every other cluster, a
+cluster at x = 1 or 2 (routers 1, 2, 5 and 6) needs 7 entries per VC at an
+egress loop of 9 and 9 at 11 for the 0.93 flit per cycle of a deep buffer.
 
 The pins of router 5 sit on the north edge above site (1,2), three quarters
 of the way along that tile, and those of router 3 one quarter of the way.
@@ -126,8 +128,8 @@ The pins have 300 ps input and output delay against the fabric's clock at the
 local-port registers. The constraints drive each input as a BUFx2_ASAP7_75t_R
 would and load each output with 10 fF. A cluster with a longer turnaround
 than a router's adds the difference to both loops and needs a deeper buffer
-to keep full rate. At an egress loop of 11, 5 entries per VC give 0.825 flit
-per cycle and 6 give 1.000.
+to keep full rate. At an egress loop of 11, under loop-back traffic, 5
+entries per VC give 0.825 flit per cycle and 6 give 1.000.
 The partner obligations of a cluster are given in the Chartreuse-NOC
 interface, section 4.4, and in short are:
 

@@ -333,10 +333,12 @@ Cluster entries     Egress loop 9  Egress loop 11
 6 per VC            1.000          1.000
 ==================  =============  ==============
 
-A cluster therefore takes one flit per cycle with 5 entries per VC at an egress
-loop of 9 and with 6 at 11. Fed by every other cluster at 15 entries, a local
-output moves 0.93 flit per cycle at x = 1 and 2, and 0.97 to 0.98 at x = 0
-and 3. Each output moving one flit per cycle gives
+Under loop-back traffic a cluster therefore takes one flit per cycle with 5
+entries per VC at an egress loop of 9 and with 6 at 11. Fed by every other
+cluster, a local output at x = 0 and 3 moves 0.97 to 0.98 flit per cycle with
+those depths, and one at x = 1 and 2 moves 0.84 with them and reaches the 0.93
+of a cluster of 15 entries with 7 entries per VC at an egress loop of 9 and
+with 9 at 11. Each output moving one flit per cycle gives
 5 x 128 bit x 1.35 GHz = 864 Gb/s per router. The router bench's ``peak``
 run measures 864.0 Gb/s against the goal of at least 855 Gb/s.
 
