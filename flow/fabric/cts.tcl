@@ -52,6 +52,192 @@ clock_tree_synthesis \
     -apply_ndr none
 
 # ----------------------------------------------------------------------------
+# Branches across a tile
+# ----------------------------------------------------------------------------
+
+# The tree builder may put one buffer to loads on opposite sides of a tile,
+# with the buffer beside the tile where their midpoint falls on it. The
+# router then lays that net round or over the tile, and the wire, not the
+# buffer, sets the slew at its far loads. Each such net gets a driver on
+# each side (settings: fabric_clock_split_*).
+set tile_boxes {}
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend tile_boxes [list [$inst getName] \
+            [expr {[$box xMin] / double($dbu) - $fabric_tile_halo}] \
+            [expr {[$box yMin] / double($dbu) - $fabric_tile_halo}] \
+            [expr {[$box xMax] / double($dbu) + $fabric_tile_halo}] \
+            [expr {[$box yMax] / double($dbu) + $fabric_tile_halo}]]
+    }
+}
+if {[llength $tile_boxes] != 8} {
+    error "cts: found [llength $tile_boxes] tiles, expected 8"
+}
+
+proc inst_centre {inst} {
+    set box [$inst getBBox]
+    set dbu [[$inst getBlock] getDbUnitsPerMicron]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc centroid {points} {
+    set sx 0.0
+    set sy 0.0
+    foreach point $points {
+        set sx [expr {$sx + [lindex $point 0]}]
+        set sy [expr {$sy + [lindex $point 1]}]
+    }
+    return [list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]]
+}
+
+# A point moved out of every tile to the nearest spot beside it; returns the
+# point and the distance moved
+proc beside_tiles {point} {
+    global tile_boxes fabric_clock_split_gap_um
+    lassign $point x y
+    foreach box $tile_boxes {
+        lassign $box name x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            set gap $fabric_clock_split_gap_um
+            set moves [list \
+                [list [expr {$x - $x0 + $gap}] [expr {$x0 - $gap}] $y] \
+                [list [expr {$x1 - $x + $gap}] [expr {$x1 + $gap}] $y] \
+                [list [expr {$y - $y0 + $gap}] $x [expr {$y0 - $gap}]] \
+                [list [expr {$y1 - $y + $gap}] $x [expr {$y1 + $gap}]]]
+            set best [lindex [lsort -real -index 0 $moves] 0]
+            return [list [lrange $best 1 2] [lindex $best 0]]
+        }
+    }
+    return [list $point 0.0]
+}
+
+proc place_centre {inst point} {
+    set dbu [[$inst getBlock] getDbUnitsPerMicron]
+    set master [$inst getMaster]
+    lassign $point x y
+    $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2.0)}] [expr {round($y * $dbu - [$master getHeight] / 2.0)}]
+    $inst setPlacementStatus PLACED
+}
+
+set split_nets {}
+set split_kept {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    set loads {}
+    set drives_tile 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            if {[[$inst getMaster] isBlock]} {
+                set drives_tile 1
+            }
+            lappend loads [list {*}[inst_centre $inst] $iterm]
+        }
+    }
+    if {$driver eq "" || $drives_tile || [llength $loads] < 2} {
+        continue
+    }
+    set driver_inst [$driver getInst]
+    set master [[$driver_inst getMaster] getName]
+    if {$master ni [concat $fabric_clock_buffers [list $fabric_clock_root_buffer]]} {
+        continue
+    }
+    # Sides of each tile on which the loads stand, within the tile's span
+    set crossing ""
+    foreach box $tile_boxes {
+        lassign $box name x0 y0 x1 y1
+        set sides {}
+        foreach load $loads {
+            lassign $load x y
+            if {$x >= $x0 && $x <= $x1} {
+                if {$y < $y0} { dict set sides S 1 }
+                if {$y > $y1} { dict set sides N 1 }
+            }
+            if {$y >= $y0 && $y <= $y1} {
+                if {$x < $x0} { dict set sides W 1 }
+                if {$x > $x1} { dict set sides E 1 }
+            }
+        }
+        if {[dict exists $sides S] && [dict exists $sides N]} {
+            set crossing [list $name y [expr {($y0 + $y1) / 2.0}]]
+            break
+        }
+        if {[dict exists $sides W] && [dict exists $sides E]} {
+            set crossing [list $name x [expr {($x0 + $x1) / 2.0}]]
+            break
+        }
+    }
+    if {$crossing eq ""} {
+        continue
+    }
+    # Two groups, split at the tile's middle line
+    lassign $crossing tile axis middle
+    set index [expr {$axis eq "x" ? 0 : 1}]
+    set low {}
+    set high {}
+    foreach load $loads {
+        if {[lindex $load $index] < $middle} {
+            lappend low $load
+        } else {
+            lappend high $load
+        }
+    }
+    set here [inst_centre $driver_inst]
+    set low_centre  [centroid $low]
+    set high_centre [centroid $high]
+    set low_distance  [expr {abs([lindex $here 0] - [lindex $low_centre 0]) + abs([lindex $here 1] - [lindex $low_centre 1])}]
+    set high_distance [expr {abs([lindex $here 0] - [lindex $high_centre 0]) + abs([lindex $here 1] - [lindex $high_centre 1])}]
+    if {$low_distance <= $high_distance} {
+        set kept $low
+        set moved $high
+    } else {
+        set kept $high
+        set moved $low
+    }
+    set kept_mid  [list [expr {([lindex $here 0] + [lindex [centroid $kept] 0]) / 2.0}] [expr {([lindex $here 1] + [lindex [centroid $kept] 1]) / 2.0}]]
+    set moved_mid [list [expr {([lindex $here 0] + [lindex [centroid $moved] 0]) / 2.0}] [expr {([lindex $here 1] + [lindex [centroid $moved] 1]) / 2.0}]]
+    lassign [beside_tiles $kept_mid]  kept_at  kept_shift
+    lassign [beside_tiles $moved_mid] moved_at moved_shift
+    set line [format "%s (%s, %d loads, across %s) at (%.1f, %.1f)" [$net getName] $master [llength $loads] $tile {*}$here]
+    if {max($kept_shift, $moved_shift) > $fabric_clock_split_reach_um} {
+        lappend split_kept [format "%s: halfway to the loads lies %.1f um inside the tile" $line [expr {max($kept_shift, $moved_shift) - $fabric_clock_split_gap_um}]]
+        continue
+    }
+    set pins {}
+    foreach load $moved {
+        set iterm [lindex $load 2]
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    set copy [insert_buffer -buffer_cell [get_lib_cells $master] -load_pins $pins -location $moved_at \
+                  -buffer_name clksplit -net_name clknet_split]
+    set copy_inst [$block findInst [get_full_name $copy]]
+    set copy_input [$copy_inst findITerm A]
+    set feed [[$driver_inst findITerm A] getNet]
+    disconnect_pin [[$copy_input getNet] getName] [get_pins "[$copy_inst getName]/A"]
+    connect_pin [$feed getName] [get_pins "[$copy_inst getName]/A"]
+    [[$copy_inst findITerm Y] getNet] setSigType CLOCK
+    place_centre $copy_inst $moved_at
+    place_centre $driver_inst $kept_at
+    lappend split_nets [format "%s: %d loads stay with it at (%.1f, %.1f), %d go to %s at (%.1f, %.1f)" \
+        $line [llength $kept] {*}$kept_at [llength $moved] [$copy_inst getName] {*}$moved_at]
+}
+puts "cts: [llength $split_nets] tree nets across a tile given a driver on each side"
+foreach line $split_nets {
+    puts "cts:   $line"
+}
+puts "cts: [llength $split_kept] tree nets across a tile left whole"
+foreach line $split_kept {
+    puts "cts:   $line"
+}
+
+# ----------------------------------------------------------------------------
 # Port budgets after the tree
 # ----------------------------------------------------------------------------
 

@@ -163,6 +163,16 @@ set fabric_clock_slew_ps      60.0
 set fabric_clock_gate_masters {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
 set fabric_clock_gate_slew_ps 44.0
 
+# A tree buffer whose loads stand on opposite sides of a tile gets a driver
+# on each side: a copy of the buffer, fed from the same net, takes the loads
+# of the side further from it, and each of the two stands halfway between
+# the buffer's place and its loads. Where halfway lies on a tile, the driver
+# stands just beside the tile's edge, and where that edge is further than
+# the reach from halfway, the net is left whole, since the crossing would
+# only move to the feeding net.
+set fabric_clock_split_reach_um 20.0
+set fabric_clock_split_gap_um   0.6
+
 # ----------------------------------------------------------------------------
 # Timing repair and routing
 # ----------------------------------------------------------------------------
