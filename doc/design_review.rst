@@ -119,11 +119,11 @@ model runs by model and run name, and layout runs by their run record.
        worst drop of 0.483% (limit 0.7%) fed at the 133 VDD and 160 VSS
        crossings. Each copy's own replay of the fabric virus gives 0.366 to
        0.425% on VDD and 0.334 to 0.343% on VSS (tile run 10). The top drops
-       1.39% on VDD and 1.43% on VSS against 1.7% (fabric run 27; 1.56%
-       and 1.41% in fabric run 23, 1.55% and 1.48% in fabric run 20,
-       1.59% and 1.46% in fabric run 18, 1.60% and 1.47% in fabric run
-       17, 1.79% and 1.99% in fabric run 12, 6.29% and 6.12% in fabric
-       run 08).
+       1.38% on VDD and 1.42% on VSS against 1.7% (fabric run 28; 1.39%
+       and 1.43% in fabric run 27, 1.56% and 1.41% in fabric run 23,
+       1.55% and 1.48% in fabric run 20, 1.59% and 1.46% in fabric run
+       18, 1.60% and 1.47% in fabric run 17, 1.79% and 1.99% in fabric
+       run 12, 6.29% and 6.12% in fabric run 08).
    * - R9
      - A 12-input round-robin VC arbiter, the credit check and both switch
        arbiter stages in series are about 17 levels, 650 ps in SLVT, more than

@@ -185,7 +185,7 @@ Chartreuse-NOC specification, section 10.3, derives from the limit of 3% at
 pattern connected. The tile's worst drop is 0.483% when it is fed only where
 the top's M7 straps cross its M6 pins (tile run 10), and every copy stays
 within 0.425% under its own share of the fabric virus. The top's drop is
-1.39% on VDD and 1.43% on VSS (fabric run 27, release 1.2, sign-off run),
+1.38% on VDD and 1.42% on VSS (fabric run 28, release 1.3, sign-off run),
 within its share.
 
 9. Hand-off views

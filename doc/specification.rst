@@ -1107,6 +1107,7 @@ Top, final layout of fabric run 18                  1.59          1.46          
 Top, final layout of fabric run 20                  1.55          1.48          1.7
 Top, final layout of fabric run 23                  1.56          1.41          1.7
 Top, final layout of fabric run 27                  1.39          1.43          1.7
+Top, final layout of fabric run 28                  1.38          1.42          1.7
 ==================================================  ============  ============  ==============
 
 The tile, every copy and the top are within their shares after the fixes.
@@ -1205,7 +1206,7 @@ Tile skew at port registers (limit 37.0 ps)    6.7 ps            tile run 06
 Tile clock-pin slew at TT                      30.9 ps           tile run 06
 Tile clock-pin insertion in the views, SS      174 to 258 ps     fabric run 05
 Tile worst slew at a tree pin, SS               45.8 ps           tile run 07 layout
-Top worst slew at a tree pin, SS                108.5 ps          fabric run 27 layout
+Top worst slew at a tree pin, SS                61.8 ps           fabric run 28 layout
 =============================================  ================  ===============================
 
 The constraints set no clock-path transition limit, so the 60 ps is a target
@@ -1213,29 +1214,37 @@ of the tree builder that sign-off's clock check does not read at every pin.
 The project's own check (``make tile-clock-slew fabric-clock-slew``) reads the
 slew at every pin of each tree, buffers, gates and register clock pins, at SS
 and FF in both modes on the final layout, and fails above 60 ps. The tile
-passes. The top fails at 12 of its 9,495 tree pins at SS (fabric run 27;
-18 in fabric run 23). The two worst are new in fabric run 27: its tree put a
-BUFx8 in the east margin beside tile 2 to drive one leaf buffer below the
-tile and one above it, and the router laid 197 um of wire for that net, 159
-um of it on M7, so the leaves read 108.5 and 89.1 ps where the tree stage's
-estimate read 53.4 ps. A BUFx16f in that place still reads 95.2 ps, because
-the wire sets the slew. The other ten read 60.2 to 62.7 ps, one on a leaf of
-the main tree and nine on the gated nets of two counter members' ICGx5.
-After the tree, the flow sizes every gate for its gated net: a gate whose
-worst load reads over 44 ps on the placement estimate (60 ps over the
-largest ratio of extraction to estimate seen, 1.34) takes the first stronger
-single-width gate that meets it. The wider gates (ICGx5p33DC to ICGx8DC)
-fail placement's blocked-layer check under the M3 straps, which stand
-2.12 um apart over the top's own cell regions. In fabric runs 20 and 23 every
-pin over the target was on the gated nets of local 4's and local 6's egress
-gates, ICGx5 in their local ports' fences whose leaf buffers the tree
-builder keeps outside every region, at the fences' edges. The ways of
-mending those tried in fabric runs 19 to 26 were not kept. They were a clock
-buffer after each gate, a copy of each gate sharing its loads, the leaf
-buffers drawn towards the gate, and the leaf buffers moved into the fence
-with hold repair of the scan paths that this disturbed, among others. The
-trials and why none was kept are listed with the open items of sign-off and
-in the run records of fabric runs 18 to 27.
+passes. The top fails at 3 of its 9,499 tree pins at SS, at 60.6 to 61.8 ps,
+and passes at FF (fabric run 28). All three are the inputs of leaf buffers on
+the gated net of counter group 2 member 1, whose ICGx5 stands at the strip's
+east end beside local 6's fence.
+
+After the tree, the top's tree stage gives every tree buffer whose loads
+stand on opposite sides of a tile, within its span, a driver on each side. A
+copy of the buffer, fed from the same net, takes the loads of the side
+further from it, and the buffer and its copy each stand halfway between the
+buffer's place and their loads, or just beside the tile where halfway falls
+on it. A net whose driver would stand more than 20 um from halfway is left
+whole, since its crossing would only move to the feeding net. Without that
+step a BUFx8 beside tile 2 drove one leaf buffer below the tile and one
+above it over 197 um of routed wire, and read 108.5 ps (fabric run 27); with
+it those loads read 22.8 and 31.9 ps.
+
+The flow then sizes every gate for its gated net: a gate whose worst load
+reads over 44 ps on the placement estimate (60 ps over the largest ratio of
+extraction to estimate seen, 1.34) takes the first stronger single-width
+gate that meets it. The wider gates (ICGx5p33DC to ICGx8DC) fail placement's
+blocked-layer check under the M3 straps, which stand 2.12 um apart over the
+top's own cell regions. In fabric runs 20 and 23 every pin over the target
+was on the gated nets of local 4's and local 6's egress gates, ICGx5 in their
+local ports' fences whose leaf buffers the tree builder keeps outside every
+region, at the fences' edges. The ways of mending those tried in fabric runs
+19 to 26 were not kept. They were a clock buffer after each gate, a copy of
+each gate sharing its loads, the leaf buffers drawn towards the gate, and
+the leaf buffers moved into the fence with hold repair of the scan paths
+that this disturbed, among others. The trials and why none was kept are
+listed with the open items of sign-off and in the run records of fabric runs
+18 to 28.
 
 11.4 Crossings and exceptions
 -----------------------------

@@ -37,6 +37,7 @@ cnoc_fabric_24_trial          global route (stop)    -85.8     -436      +1.5   
 cnoc_fabric_25_trial          final (trial)          +13.9     0.0       +3.7       0         0    n/a
 cnoc_fabric_26_trial          final (trial)          +10.0     0.0       +3.4       0         0    n/a
 cnoc_fabric_27_release        sign-off (pass)        +37.1     0.0       +1.1       0         0    6,681
+cnoc_fabric_28_release        sign-off (pass)        +69.3     0.0       +1.0       0         0    6,393
 cnoc_tile_02_synthesis        synthesis              n/a       n/a       n/a        n/a       n/a  5,311
 cnoc_tile_03_place            placement              +12.9     0.0       +4.4       0         n/a  6,516
 cnoc_tile_04_cts              clock tree             +25.1     0.0       +12.1      n/a       n/a  7,223
@@ -51,4 +52,5 @@ cnoc_tile_13_signoff          sign-off (pass)        +32.0     0.0       +7.1   
 cnoc_tile_14_signoff          sign-off (pass)        +32.0     0.0       +7.1       0         0    7,419
 cnoc_tile_15_signoff          sign-off (pass)        +32.0     0.0       +7.1       0         0    7,419
 cnoc_tile_16_signoff          sign-off (pass)        +32.0     0.0       +7.1       0         0    7,419
+cnoc_tile_17_signoff          sign-off (pass)        +32.0     0.0       +7.1       0         0    7,419
 ============================  =====================  ========  ========  =========  ========  ===  ==========

@@ -16,19 +16,19 @@ cnoc_fabric,bench_r2_flits_r2,1860
 cnoc_fabric,bench_r2_flits_r3,1864
 cnoc_fabric,bench_virus_from_ns,518
 cnoc_fabric,bench_virus_to_ns,9398
-cnoc_fabric,cell_area_um2,6681.18
+cnoc_fabric,cell_area_um2,6393.46
 cnoc_fabric,core_area_um2,137935
 cnoc_fabric,die_area_um2,138738
 cnoc_fabric,excepted_endpoints,616
 cnoc_fabric,exceptions,20
-cnoc_fabric,hold_slack_ns,0.001095
+cnoc_fabric,hold_slack_ns,0.001015
 cnoc_fabric,max_delays_ns,10.7407
 cnoc_fabric,period_ns,0.7407
-cnoc_fabric,power_mw,246.235
-cnoc_fabric,setup_slack_ns,0.03708
+cnoc_fabric,power_mw,244.452
+cnoc_fabric,setup_slack_ns,0.069296
 cnoc_fabric,synth_cells,26886
 cnoc_fabric,timed_endpoints,46629
-cnoc_fabric,wire_length_um,1.00864e+06
+cnoc_fabric,wire_length_um,1.00594e+06
 cnoc_tile,bench_congestion_react_cycles,2
 cnoc_tile,bench_cycles,4389
 cnoc_tile,bench_router_gbps,864

@@ -10,7 +10,7 @@ design is in ASAP7 and runs at 1.35 GHz at the slow corner.
 
 ![Router tile, final layout (tile run 06)](doc/images/cnoc_tile.png)
 
-![Fabric top, final layout with the eight tiles (fabric run 27)](doc/images/cnoc_fabric.png)
+![Fabric top, final layout with the eight tiles (fabric run 28)](doc/images/cnoc_fabric.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 port and register behaviour is in [doc/interface.rst](doc/interface.rst), and
@@ -19,8 +19,8 @@ chip integration is covered in [doc/integration.rst](doc/integration.rst).
 ## Targets and results
 
 The following table gives each target of the specification with the measured
-figure and the run that produced it. Release 1.2 is the design of commit
-`60a70a1`. Figures that name tile run 16 or fabric run 27 come from one
+figure and the run that produced it. Release 1.3 is the design of commit
+`e94fb99`. Figures that name tile run 17 or fabric run 28 come from one
 `make signoff` in a clean clone of that commit, with `../shared` beside it
 (see the status below). Figures that name earlier runs are from layouts that
 those runs built: the tile's layout has not changed since tile run 10. Run
@@ -29,86 +29,76 @@ records are in [runs/](runs/runs.rst), and excerpts of the timing reports in
 
 | Target | Limit | Router tile | Fabric top |
 |---|---|---|---|
-| Fabric clock at SS, 0.63 V, 100 C, 5% OCV | 740.7 ps, setup slack >= 0 | +32.0 ps (tile run 16, sign-off) | +37.1 ps (fabric run 27, sign-off) |
-| Hold at SS and FF | >= 0 | +7.1 ps at FF (tile run 16, sign-off) | +1.1 ps at FF (fabric run 27, sign-off) |
-| Flat timing across both levels, SS and FF, both modes | setup and hold >= 0 | | +26.2 ps setup at func SS, +2.6 ps hold at FF (fabric run 27, own check) |
-| Placed instances | about 345,000 in all | 41,149 per copy (tile run 16) | 48,224 of the top; 377,416 with the eight copies (fabric run 27) |
-| SLVT share of instances | <= 32% | 8.1% on the final layout (tile run 16) | 3.4% on the final layout (fabric run 27) |
-| Static IR drop per rail at virus power | tile 0.7%, top 1.7% | 0.483% VDD, 0.412% VSS (tile run 16); each copy on its own virus replay 0.366 to 0.425% VDD, 0.334 to 0.343% VSS (tile run 16) | 1.39% VDD, 1.43% VSS (fabric run 27); 1.56% and 1.41% in fabric run 23, 1.55% and 1.48% in fabric run 20, 1.59% and 1.46% in fabric run 18, 1.79% and 1.99% in fabric run 12, 6.29% and 6.12% in fabric run 08 |
-| Router bandwidth | >= 855 Gb/s | 864.0 Gb/s (router bench `peak`, tile run 16) | |
-| Congestion reaction | <= 6 cycles | 2 cycles (router bench `sideband`, tile run 16) | |
-| Hop latency, zero load | <= 6 cycles | | 6 cycles (fabric bench, fabric run 27) |
-| Power virus, accepted injection rate | reported | | 0.593 to 0.631 flit per cycle (fabric bench, fabric run 27) |
-| Power at the virus, TT | reported | 25.1 mW (router workload, tile run 16) | 246.2 mW, of which the top's own cells 45.7 mW (fabric run 27) |
-| Layers | tile M1-M6, top M1-M7, M8/M9 power | M1-M6 (tile run 16) | M1-M7 signals, M8/M9 grid only (fabric run 27) |
-| Plain channels between tiles | <= 12 um | | 11.88 um (fabric run 27, final-layout floorplan check) |
+| Fabric clock at SS, 0.63 V, 100 C, 5% OCV | 740.7 ps, setup slack >= 0 | +32.0 ps (tile run 17, sign-off) | +69.3 ps (fabric run 28, sign-off) |
+| Hold at SS and FF | >= 0 | +7.1 ps at FF (tile run 17, sign-off) | +1.0 ps at FF (fabric run 28, sign-off) |
+| Flat timing across both levels, SS and FF, both modes | setup and hold >= 0 | | +26.2 ps setup at func SS, +4.5 ps hold at FF (fabric run 28, own check) |
+| Placed instances | about 345,000 in all | 41,149 per copy (tile run 17) | 44,826 of the top; 374,018 with the eight copies (fabric run 28) |
+| SLVT share of instances | <= 32% | 8.1% on the final layout (tile run 17) | 3.7% on the final layout (fabric run 28) |
+| Static IR drop per rail at virus power | tile 0.7%, top 1.7% | 0.483% VDD, 0.412% VSS (tile run 17); each copy on its own virus replay 0.366 to 0.425% VDD, 0.334 to 0.343% VSS (tile run 17) | 1.38% VDD, 1.42% VSS (fabric run 28); 1.39% and 1.43% in fabric run 27, 1.56% and 1.41% in fabric run 23, 1.55% and 1.48% in fabric run 20, 1.59% and 1.46% in fabric run 18, 1.79% and 1.99% in fabric run 12, 6.29% and 6.12% in fabric run 08 |
+| Router bandwidth | >= 855 Gb/s | 864.0 Gb/s (router bench `peak`, tile run 17) | |
+| Congestion reaction | <= 6 cycles | 2 cycles (router bench `sideband`, tile run 17) | |
+| Hop latency, zero load | <= 6 cycles | | 6 cycles (fabric bench, fabric run 28) |
+| Power virus, accepted injection rate | reported | | 0.593 to 0.631 flit per cycle (fabric bench, fabric run 28) |
+| Power at the virus, TT | reported | 25.1 mW (router workload, tile run 17) | 244.5 mW, of which the top's own cells 43.9 mW (fabric run 28) |
+| Layers | tile M1-M6, top M1-M7, M8/M9 power | M1-M6 (tile run 17) | M1-M7 signals, M8/M9 grid only (fabric run 28) |
+| Plain channels between tiles | <= 12 um | | 11.88 um (fabric run 28, final-layout floorplan check) |
 | Outline | tile 10,527 um2, fabric 138,739 um2 | 10,526.8 um2 (102.6 um square) | 379.782 x 365.310 um |
 | Tile starting utilization | 62% | 61.84% (tile run 11) | |
-| Line and branch coverage | >= 90% | 100% and 99.15% (tile run 16) | 99.67% and 98.68% (fabric run 27) |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (tile run 16) | 26 of 30, 19 of 20 (fabric run 27) |
-| Clock-tree slew at every tree pin, final layout | 60 ps (the tree's target) | 49.8 ps (tile run 16, own check) | 108.5 ps, 12 of 9,495 pins over the target (fabric run 27, own check), not met |
+| Line and branch coverage | >= 90% | 100% and 99.15% (tile run 17) | 99.67% and 98.68% (fabric run 28) |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (tile run 17) | 26 of 30, 19 of 20 (fabric run 28) |
+| Clock-tree slew at every tree pin, final layout | 60 ps (the tree's target) | 49.8 ps (tile run 17, own check) | 61.8 ps, 3 of 9,499 pins over the target at SS (fabric run 28, own check), not met |
 
-![Static drop of the top on VDD under the virus (fabric run 27)](doc/images/ir/cnoc_fabric_VDD_ir.png)
+![Static drop of the top on VDD under the virus (fabric run 28)](doc/images/ir/cnoc_fabric_VDD_ir.png)
 
 ## Status
 
-The design is not signed off. Release 1.2 is the design of commit
-`60a70a1`. One `make signoff` in a clean clone of that commit, with
-`../shared` beside it, gave `SIGNOFF PASS cnoc_tile: 27 passed` (tile run 16)
-and `SIGNOFF PASS cnoc_fabric: 29 passed` (fabric run 27), each as one
+The design is not signed off. Release 1.3 is the design of commit
+`e94fb99`. One `make signoff` in a clean clone of that commit, with
+`../shared` beside it, gave `SIGNOFF PASS cnoc_tile: 27 passed` (tile run 17)
+and `SIGNOFF PASS cnoc_fabric: 29 passed` (fabric run 28), each as one
 whole `signoff run` with the lock compared, but the project's own check of
 the top's clock-tree slew failed in the same run, so `make signoff` ended with
 an error. The record is
-[runs/cnoc_fabric_27_release.rst](runs/cnoc_fabric_27_release.rst). Release
-1.1 was commit `9e2bc51` (tile run 15, fabric run 23) and release 1.0 commit
-`a1296d0` (tile run 14, fabric run 20). The tile has not changed since
-release 1.0.
+[runs/cnoc_fabric_28_release.rst](runs/cnoc_fabric_28_release.rst). Release
+1.2 was commit `60a70a1` (tile run 16, fabric run 27), release 1.1 commit
+`9e2bc51` (tile run 15, fabric run 23) and release 1.0 commit `a1296d0`
+(tile run 14, fabric run 20). The tile has not changed since release 1.0.
 
-Release 1.2 changes the APB block and two steps of the top's flow:
+Release 1.3 changes one step of the top's flow. After the clock tree is
+built, every tree buffer whose loads stand on opposite sides of a tile gets
+a driver on each side: a copy of the buffer, fed from the same net, takes
+the loads of the far side, and each stands halfway between the buffer's
+place and its loads, or just beside the tile (commit `e94fb99`). In release
+1.2 a BUFx8 beside tile 2 drove one leaf buffer below the tile and one above
+it over 197 um of routed wire, and read 108.5 ps against the tree's 60 ps;
+those loads now read 22.8 and 31.9 ps.
 
-* The APB block's command fields take no reset (commit `9572537`). An APB
-  reset is asserted asynchronously to `pclk`, so it can reach the request
-  register and the fields in different edges, and a request that rose in
-  that edge could make the counter control carry out cleared fields in
-  place of the written command. The COMMAND handshake bench
-  (`make sim-command-skew`) models that skew with two copies of the block
-  and fails on the old RTL.
-* Port and repair buffers that placement puts in the counter bank's region
-  join the bank's group (commit `37f7d78`). Outside it, legalization moved
-  them into the last rows of the channel between rows 1 and 2, and the first
-  layout of the new RTL overflowed that channel's mouth at global routing.
-* The ECO stage gives the leaf buffer of every port register whose clock
-  arrives more than 25 ps before the mean the regular-Vt cell of its size
-  (commit `60a70a1`). Sign-off had read the port units of routers 0, 1 and
-  2 up to 38.6 ps early, against its bound of 37.0 ps.
-
-Sign-off read +37.1 ps setup at func SS, +1.1 ps hold at FF, 254.7 ps on
-the worst pin against 320 ps, 30.8 ps of skew at port registers, and a drop
-of 1.39% on VDD and 1.43% on VSS. The layout has no ECO script or patch
+Sign-off read +69.3 ps setup at func SS, +1.0 ps hold at FF, 263.0 ps on
+the worst pin against 320 ps, 32.3 ps of skew at port registers, and a drop
+of 1.38% on VDD and 1.42% on VSS. The layout has no ECO script or patch
 of its own: the ECO stage is part of the flow, and no metal change of an
 earlier layout is kept.
 
 Every legalization from the clock tree on puts a bank cell that it pushed
 over the strip's edge back inside, every clock gate of the top is sized for
-its gated net after the tree, and the hold buffers on local 6's inputs stand
-in the east margin beside router 6 rather than in local 6's fence.
+its gated net after the tree, port and repair buffers that placement puts in
+the counter bank's region join the bank's group, the ECO stage gives the leaf
+buffer of every port register more than 25 ps early the regular-Vt cell of
+its size, and the hold buffers on local 6's inputs stand in the east margin
+beside router 6 rather than in local 6's fence.
 
 Open, listed in [signoff/pending](signoff/pending):
 
-* The top's clock-tree slew misses its own target of 60 ps at 12 of 9,495 pins
-  at SS (worst 108.5 ps, fabric run 27). The two worst are new in release 1.2:
-  the tree put a BUFx8 in the east margin beside tile 2 to drive one leaf
-  buffer below the tile and one above it, the router laid 197 um of wire for
-  that net, and a BUFx16f in its place still reads 95.2 ps. The other ten
-  read 60.2 to 62.7 ps, on a leaf of the main tree and on the gated nets of
-  two counter members' clock gates. In release 1.1 every pin over the target
-  (18, worst 70.6 ps) was on the gated nets of local 4's and local 6's egress
-  gates, and eleven attempts on those failed; they are listed with their
-  figures in the pending row.
+* The top's clock-tree slew misses its own target of 60 ps at 3 of 9,499 pins
+  at SS, 60.6 to 61.8 ps, and meets it at FF (fabric run 28). All three are
+  leaf buffers' inputs on the gated net of counter group 2 member 1, whose
+  ICGx5 is already the strongest single-width gate. Release 1.2 read 12 pins
+  and 108.5 ps, release 1.1 18 pins and 70.6 ps. The attempts on the top's
+  gated nets and why none was kept are listed in the pending row.
 
-Every other own check of the `signoff` target passed on release 1.2's layouts:
+Every other own check of the `signoff` target passed on release 1.3's layouts:
 scan shift through every chain, the four-state reset checks on RTL and
-netlists, flat timing (+26.2 ps setup at func SS, +2.6 ps hold at FF), the
+netlists, flat timing (+26.2 ps setup at func SS, +4.5 ps hold at FF), the
 drop of each tile copy under its own replay of the virus (0.366 to 0.425% on
 VDD, 0.334 to 0.343% on VSS), the Vt
 shares, both levels' floorplan checks and the tile's clock slew. The top's
@@ -121,7 +111,7 @@ Since commit `a9bcc51` such a run stops before detailed routing, where the
 last global route leaves a channel edge over its tracks (fabric run 24
 stopped there, and the first layout of release 1.2 at the mouth of the
 channel between rows 1 and 2), but nothing yet frees the mouth between
-tiles 5 and 6. Hold at FF has 1.1 ps of margin at sign-off.
+tiles 5 and 6. Hold at FF has 1.0 ps of margin at sign-off.
 
 Six mutants survive, with reasons in the run records. Tile mutant 23 and
 fabric mutants 0, 12, 27 and 109 act only on traffic that the routing rules
