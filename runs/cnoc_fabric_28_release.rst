@@ -174,6 +174,11 @@ within the tile's 0.7%. The top's clock-tree slew check failed at 3 of
 (worst 49.8 ps); so the ``signoff`` target ended with an error after both
 whole runs had passed. The make call took 134 minutes.
 
+A whole CI run of commit ``e94fb99``, in a clean clone with an empty home on
+an otherwise idle machine, passed all 19 steps in 1,892 s. The simulator
+benches' lane ended last; the fabric flow's lane took 754 s and the fabric
+function checks 1,058 s.
+
 Open
 ----
 

@@ -151,14 +151,13 @@ need only the tile or no layout run beside the fabric flow, and the fabric's
 early sign-off checks and floorplan case run beside the rest of its flow once
 it is placed. Only the fabric's route gate, floorplan targets, equivalence and
 flat timing (with its case) follow the fabric flow. A whole CI run of commit
-`89024f9` (release 1.2 with its records), in a clean clone with an empty home
-on an otherwise idle machine, passed all 19 steps in 2,334 s, so the aim of
-about 30 minutes is missed. The simulator benches' lane sets that time: every
-other lane had ended after about 1,300 s, and each of the fabric bench's seven
-bad-input cases builds its own copy of the bench in about 4.5 minutes, one
-after another. Building two at a time (commit `71d9a1b`) took 2,363 s and
-was taken out again. Earlier runs beside other work took 1,933 s (commit
-`37f7d78`) and 2,068 s (commit `60a70a1`), and a run of commit `6367409`,
-whose flow was that of release 1.1, 1,682 s.
+`e94fb99` (release 1.3 before its records), in a clean clone with an empty
+home on an otherwise idle machine, passed all 19 steps in 1,892 s, just over
+the aim of about 30 minutes. The simulator benches' lane ended last and
+sets that time: each of the fabric bench's seven bad-input cases builds its
+own copy of the bench, one after another. An idle
+run of commit `89024f9` (release 1.2 with its records) took 2,334 s, and
+building two copies at a time (commit `71d9a1b`) took 2,363 s and was taken
+out again.
 Known misses of the project's own checks are listed with
 their figures in [signoff/pending](signoff/pending).
